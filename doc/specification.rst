@@ -1,0 +1,515 @@
+Bembridge-TIC specification
+===========================
+
+Bembridge-TIC (``tic``) is an ASAP7 hard macro that corrects the gain, offset and timing-skew mismatch of a four-way
+time-interleaved DAC. Each of its four sub-DACs runs at 1 GS/s, so the interleaved stream runs at 4 GS/s and the block takes four
+samples in every cycle of its 1.0 GHz clock ``clk``. It corrects them on their way from the upconverter (north edge) to the DAC
+(south edge), and adapts its twelve coefficients blindly from the observation receiver's samples, which reach it on a bus shared
+by the eight instances of the chip (west to east). The chip places eight instances abutted west to east, one for each transmit
+chain. Ports, registers, packets and the reset window are specified in the interface chapter.
+
+Data flow
+---------
+
+The transmit path runs from north to south. Four correction lanes, one for each sub-DAC phase ``p``, add three terms to each
+sample: the gain-scaled sample, an offset, and a skew coefficient times the output of a fixed differentiator taken across the
+interleaved stream. The sum is rounded half up and saturated.
+
+The adaptation path runs from west to east and then inward. When the observation bus carries this instance's chain, its samples
+feed a 256-point FFT. The power stage sums the squared magnitude of each bin over ``2^K`` frames into one of two spectrum banks.
+The classifier marks signal, image and offset-spur bins in the image map, and the update engine perturbs one coefficient at a
+time and moves it against the measured change of image (or spur) energy.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Module
+     - Function
+   * - ``tic_tx``
+     - north input registers, sample window across cycles, coefficient copies, south output registers
+   * - ``tic_diff``
+     - antisymmetric FIR differentiator across the 4 GS/s stream, ``TAPS`` taps
+   * - ``tic_lane``
+     - gain and skew products, offset, rounding and saturation of one phase (four instances)
+   * - ``tic_obs_port``
+     - observation bus and frame strobe register, chain match, frame rules, drain and loop-delay marking
+   * - ``tic_packet_port``
+     - packet register, header decode, acknowledgement and read insertion
+   * - ``tic_registers``
+     - configuration, coefficients, status, sticky alarms, memory read requests
+   * - ``tic_fft``
+     - 256-point radix-2\ :sup:`2` single-path delay-feedback FFT
+   * - ``tic_power``
+     - squared magnitude, accumulation over ``2^K`` frames, ping-pong spectrum banks
+   * - ``tic_classifier``
+     - signal, image and offset-spur marking into the image map
+   * - ``tic_update``
+     - rounds, window pairs, bin energies, coefficient update and mean correction
+   * - ``tic_reset``
+     - ``rst_n`` pin register and reset tree
+   * - ``tic_sram_1p``, ``tic_sram_2p``, ``tic_clock_gate``
+     - wrappers of the SRAM macros and of the clock-gate cell
+
+Correction lanes
+----------------
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Quantity
+     - Format
+     - Integer range
+   * - sample ``x``, output ``y``
+     - signed 1.15
+     - -32768 to 32767
+   * - offset ``o``
+     - signed 1.15
+     - -32768 to 32767
+   * - gain ``g``
+     - unsigned 2.10
+     - 0 to 4095 (1024 is unity)
+   * - skew ``s``
+     - signed 1.9
+     - -512 to 511, in 1/512 of a sub-DAC period
+   * - differentiator output ``d``
+     - signed, 2\ :sup:`-16` of full scale
+     - 21 bits, never saturated
+
+Differentiator
+~~~~~~~~~~~~~~
+
+The stream sample ``x[n]`` with ``n = 4t+p`` is lane ``p`` of cycle ``t``. The differentiator is centred on ``n`` and has ``TAPS``
+taps (odd, 5 to 13), ``M = (TAPS-1)/2`` of them on each side:
+
+.. math::
+
+   d[n] = \left\lfloor \frac{\sum_{k=1}^{M} h_k \, (x[n+k] - x[n-k]) + 128}{256} \right\rfloor
+
+The taps are the ideal differentiator ``(-1)^(k+1)/k`` under a raised-cosine window, scaled by 2048 and rounded:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - ``TAPS``
+     - ``h_1`` to ``h_M``
+   * - 5
+     - 1536, -256
+   * - 7
+     - 1748, -512, 100
+   * - 9
+     - 1852, -670, 236, -49
+   * - 11
+     - 1911, -768, 341, -128, 27
+   * - 13
+     - 1947, -831, 417, -199, 77, -17
+
+With the division by 256, ``d`` is 8 times the slope per stream sample in units of 2\ :sup:`-15`, which is 4 times the slope
+in full scale per stream sample. A skew of ``s``/512 sub-DAC periods (4 stream samples) therefore moves a sample by exactly
+``s * d`` in units of 2\ :sup:`-25`. The largest ``|d|`` is 65535 times the sum of ``|h_k|`` over 256, below 2\ :sup:`20`, so
+``d`` fits 21 bits.
+
+Sum, rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``p`` forms, in units of 2\ :sup:`-25`,
+
+.. math::
+
+   v = g_p x[n] + 1024\, o_p + s_p\, d[n]
+
+   y[n] = \mathrm{sat}_{16}\left(\left\lfloor \frac{v + 512}{1024} \right\rfloor\right)
+
+where ``sat16`` limits to -32768 and 32767. ``v`` fits 32 bits signed. The default ``TAPS`` is set after the first synthesis
+(see `Size`_).
+
+Frequency plan
+--------------
+
+Frequencies are counted in FFT bins of the observation, ``Δ = 1 GHz / 256 = 3.90625 MHz``. In these units the interleaved
+rate is 1024, a sub-DAC rate 256, and the DAC's first Nyquist zone runs from 0 to 512. A DAC output frequency is written ``q``
+(0 to 512).
+
+Images
+~~~~~~
+
+Gain and skew mismatch between the four sub-DACs modulate the stream with period 4, so a tone at ``q`` also appears at
+``±q + 256m``. Folded into the first Nyquist zone with ``F(u) = u mod 1024`` if that is at most 512, else ``1024 - (u mod 1024)``,
+the images of ``q`` are
+
+.. math::
+
+   I(q) = \{ F(256 - q),\ F(256 + q),\ F(512 - q) \} \setminus \{ q \}
+
+For example, a carrier at 1.8 GHz (``q`` = 460.8) has images at 0.8, 1.2 and 0.2 GHz, and a carrier at three eighths of the
+interleaved rate (``q`` = 384) has ``I(384) = {128}`` because ``F(640) = 384`` is the carrier itself.
+
+Offset mismatch adds lines at multiples of a quarter of the interleaved rate, ``q`` = 0, 256 and 512, whatever the signal.
+These are the *offset-spur* frequencies.
+
+Observation window
+~~~~~~~~~~~~~~~~~~
+
+The observation receiver mixes the DAC output down by ``CENTRE`` (register ``OBS_CENTRE``, in bins) and samples it at 1 GS/s,
+complex. FFT bin ``b`` (0 to 255) therefore observes
+
+.. math::
+
+   q(b) = \mathrm{CENTRE} + \sigma(b), \qquad \sigma(b) = b \text{ for } b < 128, \ b - 256 \text{ otherwise}
+
+and a frequency ``q`` is observed in bin ``(q - CENTRE) mod 256`` when ``-128 <= q - CENTRE <= 127``, and not at all otherwise.
+A frequency is only ever matched by integer bins, so a carrier between two bins is handled through the bins it spreads into.
+
+Classifier rules
+~~~~~~~~~~~~~~~~
+
+For the completed classification window ``P[b]``:
+
+1. Bin ``b`` is *signal* when ``P[b] > THRESHOLD`` (unsigned 32-bit compare).
+2. Bin ``b`` is *image* when it is not signal and some observed bin ``b'`` is signal with ``q(b')`` in ``I(q(b))`` (the image
+   relation is symmetric), where ``q(b)`` is taken as an integer and only ``0 <= q(b) <= 512`` is considered.
+3. Bin ``b`` is an *offset spur* when it is not signal and ``q(b)`` is 0, 256 or 512.
+
+A bin can be image and offset spur at once. The map entry for bank word ``m`` holds the classes of its two bins, ``k`` (the
+address bit-reversed in 7 bits) and ``k+128``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bit
+     - Meaning
+   * - 0, 1, 2
+     - bin ``k`` is signal, image, offset spur
+   * - 4, 5, 6
+     - bin ``k+128`` is signal, image, offset spur
+   * - others
+     - 0
+
+FFT
+---
+
+The FFT takes one complex sample a step, ``I`` and ``Q`` in 14-bit two's complement, and advances only on this instance's samples
+(and one step a cycle during a drain, on zero input). It is a radix-2\ :sup:`2` single-path delay-feedback pipeline of eight
+butterfly stages with three twiddle multipliers, after stages 2, 4 and 6. Stages 1 and 2 keep their delay lines (128 and 64
+complex samples) in the two-port SRAMs ``u_delay128`` and ``u_delay64``, one sample a word in bits 29:0 (``I`` in 29:15, ``Q``
+in 14:0). Stages 3 to 8 keep theirs (32, 16, 8, 4, 2 and 1) in registers.
+
+Arithmetic
+~~~~~~~~~~
+
+Internal values and outputs are 15-bit two's complement in each of ``I`` and ``Q``. The frame is processed as a vector ``v`` of 256
+complex values in input order, in four stage pairs ``j = 1..4`` on blocks of ``L = 256 / 4^(j-1)`` consecutive elements
+(256, 64, 16, 4). ``h(z) = floor((z+1)/2)`` halves one component, rounding half up.
+
+- Stage ``2j-1``: in each block, for ``0 <= n < L/2``, ``a = v[n]``, ``b = v[n+L/2]``, and
+  ``v[n] = h(a+b)``, ``v[n+L/2] = h(a-b)``, on ``I`` and ``Q`` apart.
+- Stage ``2j``: in each half ``u`` (0 or 1) of each block, for ``0 <= n < L/4``, ``a = v[uL/2+n]``, ``b = v[uL/2+L/4+n]``; for
+  ``u = 1`` first ``b = -j b``, that is ``(I, Q)`` becomes ``(Q, -I)``; then ``v[uL/2+n] = h(a+b)``, ``v[uL/2+L/4+n] = h(a-b)``.
+- After stages 2, 4 and 6: element ``uL/2 + wL/4 + n`` of each block (``u``, ``w`` in 0, 1 and ``0 <= n < L/4``) is multiplied
+  by the twiddle of exponent ``e = n (u + 2w)``, with ``N = L``:
+
+  .. math::
+
+     W_r = \mathrm{lim}(\lfloor 2048 \cos(2\pi e/N) + 0.5 \rfloor), \quad
+     W_i = \mathrm{lim}(\lfloor -2048 \sin(2\pi e/N) + 0.5 \rfloor)
+
+     I' = \lfloor (I W_r - Q W_i + 1024) / 2048 \rfloor, \quad
+     Q' = \lfloor (I W_i + Q W_r + 1024) / 2048 \rfloor
+
+  where ``lim`` limits to -2048 and 2047, so the twiddle for ``e = 0`` is (2047, 0).
+
+Position ``r`` of the final vector holds bin ``rev8(r)``, with ``rev8`` the 8-bit bit reversal, and the bins leave in position
+order. Each halving keeps the complex magnitude at most that of its larger input plus rounding, and a twiddle has magnitude at
+most 1.0004, so from 14-bit inputs no value exceeds 11,600 in magnitude and 15 bits never overflow. The output approximates the
+DFT divided by 256.
+
+Frame timing
+~~~~~~~~~~~~
+
+The bins of a frame leave during the next frame's advances, after a fixed pipeline depth of at most 48 advances. Frame validity
+travels with the frame to the FFT output, and during a drain the FFT advances once a cycle until the last bin of the complete frame
+has left.
+
+Power stage and spectrum banks
+------------------------------
+
+For each bin of a good frame the power stage forms ``I^2 + Q^2`` and adds it to the bin's word in the active bank, saturating at
+2\ :sup:`32` - 1. The first frame of a window writes the sum without reading. A window is ``2^K`` good frames. When its last frame's
+last bin has been accumulated, the window is complete: the active bank becomes the completed bank and the other bank becomes
+active. The banks are ``fakeram7_128x64`` single-port SRAMs (``u_bank0`` and ``u_bank1``); word ``m`` holds the bins of
+positions ``2m`` and ``2m+1``, that is bins ``k = rev7(m)`` in bits 31:0 and ``k+128`` in bits 63:32. Reads and writes of the
+active bank alternate cycle by cycle.
+
+A restart abandons the window in progress, discards the frame being accumulated, and then discards ``SETTLE`` good frames before
+the next window begins. A restart happens at every coefficient change and whenever the update engine starts a window. When
+adaptation is off, windows follow one another, and ``K`` and ``SETTLE`` come straight from the ``WINDOW`` register.
+
+Adaptation
+----------
+
+Rounds
+~~~~~~
+
+While ``ADAPT_ENABLE`` is 1 and no ``ALARM`` bit is set, the update engine runs rounds. A round starts with a classification window
+with no perturbation. When it completes, the classifier reads the completed bank once (128 words), keeps the signal bins in a
+256-bit register and writes the classes of every bin into the idle copy of the image map (entries ``128c + m`` of copy ``c``). The
+engine then uses that copy for the rest of the round and sets ``MAP_VALID``. The other copy keeps the previous round's classes.
+
+Pairs
+~~~~~
+
+The engine then visits the coefficients ``i`` = 0 to 11 in the coefficient order. For each it runs a pair of windows, the first with
+``c[i] + δ`` and the second with ``c[i] - δ`` applied to the lanes, each value limited to the coefficient's range. ``δ`` is the
+``DELTA`` of the coefficient's type. Each window follows a restart (settling frames first).
+
+After each window the engine reads the completed bank and the engine's map copy together, one word and one entry a cycle, 128
+cycles, and sums ``P[b]`` over the image bins (gain and skew) or the offset-spur bins (offset) into a 40-bit energy, ``E+`` and
+then ``E-``. The update is then
+
+.. math::
+
+   D = E_+ - E_-, \qquad \mathrm{step} = \mathrm{sign}(D)\,\lfloor |D| / 2^{\mathrm{SHIFT}} \rfloor, \qquad
+   c[i] \leftarrow \mathrm{lim}_i(c[i] - \mathrm{step})
+
+with ``SHIFT`` of the coefficient's type. The step is rounded toward zero, so noise that is symmetric about zero gives no drift.
+The perturbation is removed at the update edge and the next pair starts at the following edge.
+
+Mean correction
+~~~~~~~~~~~~~~~
+
+Image energy depends only on the differences between the four phases, so nothing measured pulls back a change that is common to
+all four. After the twelfth pair the engine therefore removes the round's common change. For each type it keeps ``A``, the sum of
+the steps actually applied in the round (after limiting) plus a 2-bit residue carried from the previous round, and subtracts
+``floor(A/4)`` from each of the four coefficients of that type (limited to the range), carrying ``A - 4 floor(A/4)`` as the new
+residue. The four-phase mean of each type then stays within one LSB of its value at the first round, apart from packet writes
+and limiting. The residues are cleared by reset and when ``ADAPT_ENABLE`` is written.
+
+Settling and loop delay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A coefficient change reaches the observation only after the transmit latency, the DAC, the receiver and the bus, so the block
+takes the loop delay from ``LOOP_DELAY``. At every restart, a frame whose first sample is taken before the restart's edge plus
+``LOOP_DELAY`` cycles is never accumulated, and neither is any frame already inside the FFT or being accumulated. Only then are
+``SETTLE`` good frames discarded. The same holds for the classification window.
+
+With continuous observation (one sample a cycle, a frame every 256 cycles), the window whose last frame is ``F`` completes within
+64 cycles after the start of frame ``F+2``. The engine's sum (or the classification) then takes at most 176 cycles, and the next
+restart follows at once, so it falls within the first 240 cycles of frame ``F+2``. With ``LOOP_DELAY`` of at most 16 the first
+frame that can count after a restart in frame ``j`` is therefore frame ``j+1``, and a window of ``2^K`` frames with ``SETTLE``
+settling frames takes ``SETTLE + 2^K + 2`` frames from restart to restart. The reference model works at this frame level.
+
+Limits
+~~~~~~
+
+At ``K`` = 0 with continuous observation a completed bank lives 256 cycles before the power stage writes it again. The engine's
+128 reads fit, with memory reads by packet taking at most one cycle in ten, because such a read needs a five-packet sequence.
+
+Clock, reset and test
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Target
+     - Where it is met
+   * - period
+     - 1.000 ns ``func``, 10.000 ns ``shift``
+     - SDC by mode
+   * - uncertainty
+     - 30 ps setup, 8 ps hold
+     - SDC, both modes
+   * - corners
+     - setup at SS 0.63 V 100 C, hold at FF, power at TT
+     - sign-off corners
+   * - insertion delay
+     - at most 350 ps at SS, SRAM clock pins included
+     - clock script
+   * - skew
+     - at most 80 ps over every sink
+     - clock script
+
+``clk`` enters at the middle of the south edge. A trunk reaches the core centre, and a balanced tree fans out from there, with the
+SRAM clock pins on the register tree. The insertion delay is budgeted as 60 ps for the trunk, 40 ps for the gate level, 150 ps
+for three buffer levels and 50 ps for the leaves, 300 ps in all, which leaves 50 ps of margin to the 350 ps target.
+
+Clock gates (``ICGx4_ASAP7_75t_L``, behind ``tic_clock_gate``) sit at the first branch level. The FFT's advance enable is
+replicated to one gate for each branch. Registers under an enable of fewer than 32 bits use a data enable. The gates' test enable
+is ``scan_en``. While the reset tree is asserted every gate is open.
+
+``rst_n`` is registered at the pin by ``tic_reset`` and passes two further register stages to the control registers, so the
+reset reaches every control register at the third edge after the pin register samples it (see the interface chapter). The
+south output registers and the east valid and frame registers are cleared while the pin register or any tree stage is asserted;
+these are the only datapath registers with a reset.
+
+The modes are ``func`` and ``shift``. In ``func`` ``scan_en`` is held at 0 by case analysis. In ``shift`` it is free and timed at
+the shift period. Every flip-flop is an ``SDFH`` scan flip-flop in one of eight chains stitched by placement; ``SDFH`` has only an
+inverted output, so the chains invert. The scan ports stand in the RTL with ``scan_out`` tied low until the flow stitches the
+chains.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 46
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_delay128``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - FFT stage 1 delay line, one complex sample a word
+   * - ``u_delay64``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - FFT stage 2 delay line
+   * - ``u_bank0``, ``u_bank1``
+     - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - spectrum banks, two bins of 32 bits a word
+   * - ``u_image_map``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.00
+     - two copies of the bin classes, 128 entries each
+
+The five macros take 1,588 um\ :sup:`2`. Their Liberty views are typical only, so timing derates them by 10 %, and every
+figure that rests on them (power, IR drop, SRAM timing) is an estimate. A delay line never reads and writes one address in
+the same cycle. No SRAM output is used in a cycle after which it was not read.
+
+Ports and budgets
+-----------------
+
+Budgets count from the mean clock arrival at the registers. Every minimum delay is 0, so each side of an abutted joint meets
+hold on its own launch and capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Budget (``func``)
+     - Load or driver
+   * - ``up_data``, ``up_valid``, ``rst_n``, ``instance_id``, ``scan_en``, ``scan_in``
+     - 400 ps input
+     - ``BUFx2_ASAP7_75t_L``
+   * - ``dac_alarm``
+     - 650 ps input
+     - ``BUFx2_ASAP7_75t_L``
+   * - ``dac_data``, ``dac_valid``
+     - 650 ps output
+     - 20 fF
+   * - ``west_*``
+     - 450 ps input
+     - ``BUFx2_ASAP7_75t_L``
+   * - ``east_*``
+     - 450 ps output
+     - 5 fF
+   * - ``scan_out``
+     - 400 ps output
+     - 5 fF
+
+``clk`` is driven by ``BUFx4_ASAP7_75t_L``. In ``shift`` every port has 40 % of the 10 ns period outside. The south outputs
+leave 350 ps from the clock pin to the pins, which is why the south output registers drive the pins with no logic after them.
+
+Transmit pipeline
+-----------------
+
+The north input registers capture at edge 0 and the south output registers launch at edge 7. A centred differentiator of up to
+9 taps needs the next cycle's four samples, so one cycle goes to the lookahead. 11 and 13 taps need the cycle after that too,
+and the second lookahead cycle then replaces one arithmetic stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Register stage (9 taps)
+   * - 0
+     - north input registers
+   * - 1
+     - window complete (next, current and previous cycles)
+   * - 2
+     - differentiator pre-adds of antisymmetric pairs
+   * - 3
+     - differentiator sum, carry-save
+   * - 4
+     - differentiator resolved, gain partial products reduced
+   * - 5
+     - skew and gain products and offset merged, carry-save
+   * - 6
+     - carry-propagate add, rounding and saturation
+   * - 7
+     - south output registers
+
+Floorplan
+---------
+
+The outline is a rectangle, width to height 1:1.4, at 54 % starting utilization, recomputed from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Region
+     - Place
+   * - west-east band
+     - the north fifth, pins on both side edges, registers at the west end
+   * - transmit column
+     - the east third, from the north input registers down to the south output registers
+   * - FFT delay lines
+     - west edge below the band, mirrored so that their pins face east
+   * - spectrum banks and image map
+     - south-west corner, flush with the core edges, pins facing the logic
+   * - FFT, power stage, classifier, update engine
+     - between the SRAMs and the transmit column
+   * - packet port and register file
+     - under the band, near the west registers
+
+No SRAM sits under the west-east band. Macros sit flush with the core edges, because rows under 14 um beside a macro get no
+taps, with channels wide enough for their pins and hold buffers. Signals route on M1 to M7. The power grid has rails on M1 and
+M2, straps on M5 and M6, and top straps on M7 that are the block's power pins; the chip's M8 and M9 reach them from above.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Cells (plan)
+     - Basis
+   * - ``tic_tx`` with ``tic_diff`` and four ``tic_lane``
+     - 16,000
+     - 9 taps
+   * - ``tic_fft``
+     - 16,000
+     - 
+   * - ``tic_obs_port``, ``tic_packet_port``, ``tic_registers``
+     - 4,300
+     - 
+   * - ``tic_power``, ``tic_classifier``, ``tic_update``
+     - 7,000
+     - 
+   * - ``tic_reset``, clock gates
+     - 400
+     - 
+   * - clock tree and repair
+     - 4,300
+     - 346 SRAM inputs, scan hold, tree, ports
+   * - total
+     - 48,000
+     - 
+
+``TAPS`` moves the count by about 1,000 cells a tap pair and is set after the first synthesis to bring the placed count nearest
+48,000. The counts of the first synthesis replace these estimates in the run records.
