@@ -148,20 +148,20 @@ change.
 A frame is 256 of this instance's samples, the first of which carries ``west_frame``. The rules below are applied to the samples in
 the order they arrive.
 
-- A frame starts only at a sample flagged by ``west_frame``, while the FFT is neither draining nor waiting for the first flag.
+- A frame starts only at a flagged sample of this chain, and never during a drain.
 - A frame breaks when a chain change arrives before its 256th sample, or when a flagged sample arrives before its 256th sample.
 - A frame is complete after its 256th sample. The next sample of this chain must carry ``west_frame`` to start the next frame.
   If it does not, or if a chain change arrives first, the frame that follows the complete frame is taken as broken.
 - When the frame that follows a complete frame breaks, the FFT advances on zero input, one step a cycle, until the complete
   frame's last bin has left, and ignores the bus meanwhile. A flagged sample during this drain starts nothing.
-- A broken frame that follows no complete frame (for example the first frame after reset) is simply abandoned, and the FFT waits
-  for the next flagged sample without a drain.
+- A broken frame that follows no complete frame (for example the first frame after reset) is simply abandoned without a drain.
+  If a flagged sample broke it, that sample starts the next frame.
 - After reset and after a drain, the first flagged sample of this chain starts a frame, and the output frame that leaves during
   it carries no valid bins.
 
-Each complete frame reaches the power stage as 256 bins. A frame is *good* when it is complete, was followed by a frame start
-(so its bins left in order), and did not start within the loop delay of a coefficient change (see the specification's chapter on
-adaptation). Only good frames are accumulated.
+Each complete frame reaches the power stage as 256 bins, which leave in order behind the next frame or behind a drain. A frame is
+*good* when it is complete and did not start within the loop delay of a restart (see the specification's chapter on
+adaptation). A complete frame followed by a drain is good. Only good frames are accumulated.
 
 Packets
 -------
@@ -317,7 +317,9 @@ Every write and read is acknowledged in the header.
 ``K`` values 5 to 7 act as 4. ``SETTLE`` 0 acts as 1. ``ALARM`` bit ``p`` is set in every cycle in which ``dac_alarm[p]`` is
 sampled high, and cleared by writing 1 to it. A set and a clearing write in the same cycle leave the bit set. ``STATUS.INDEX`` is
 the coefficient under test, numbered as in `Coefficient order`_. ``STATUS.ROUNDS`` counts completed rounds modulo 256.
-``STATUS.MAP_COPY`` is the image-map copy that the update engine uses.
+``STATUS.MAP_COPY`` is the image-map copy that the update engine uses. It resets to 0, and a classification writes copy
+``1 - MAP_COPY`` and then toggles it, so the first classification after reset writes copy 1. ``PAIR_ACTIVE`` is 1 while a pair
+runs and 0 during classification and while paused. ``PAUSED`` is 1 while ``ADAPT_ENABLE`` is 1 and an ``ALARM`` bit is set. ``INDEX`` is defined while ``PAIR_ACTIVE`` is 1.
 
 The coefficient registers hold the base values. While a pair runs, the coefficient under test reaches the lanes perturbed, but
 its register reads the base value. A coefficient change takes effect at the edge at which the lanes' applied value changes:

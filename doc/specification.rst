@@ -109,7 +109,8 @@ The taps are the ideal differentiator ``(-1)^(k+1)/k`` under a raised-cosine win
    * - 13
      - 1947, -831, 417, -199, 77, -17
 
-With the division by 256, ``d`` is 8 times the slope per stream sample in units of 2\ :sup:`-15`, which is 4 times the slope
+With the division by 256, ``d`` is 8 times the slope per stream sample (7.98 and 7.99 times for 11 and 13 taps, whose
+window trims the sum) in units of 2\ :sup:`-15`, which is 4 times the slope
 in full scale per stream sample. A skew of ``s``/512 sub-DAC periods (4 stream samples) therefore moves a sample by exactly
 ``s * d`` in units of 2\ :sup:`-25`. The largest ``|d|`` is 65535 times the sum of ``|h_k|`` over 256, below 2\ :sup:`20`, so
 ``d`` fits 21 bits.
@@ -248,7 +249,11 @@ active bank alternate cycle by cycle.
 
 A restart abandons the window in progress, discards the frame being accumulated, and then discards ``SETTLE`` good frames before
 the next window begins. A restart happens at every coefficient change and whenever the update engine starts a window. When
-adaptation is off, windows follow one another, and ``K`` and ``SETTLE`` come straight from the ``WINDOW`` register.
+adaptation is off or paused by an alarm, windows follow one another, and ``K`` and ``SETTLE`` come straight from the ``WINDOW`` register: ``K`` is
+taken when a window takes its first good frame, ``SETTLE`` at each restart. Reset is not a restart, so no frame is discarded for
+settling after reset. With the engine idle, only a write that changes an applied coefficient is a restart. While a pair or a
+classification runs, every packet write to a coefficient abandons it, whatever the value. A pair restarted after an abandonment
+takes fresh working copies, as at the start of any pair.
 
 Adaptation
 ----------
@@ -285,7 +290,8 @@ Mean correction
 
 Image energy depends only on the differences between the four phases, so nothing measured pulls back a change that is common to
 all four. After the twelfth pair the engine therefore removes the round's common change. For each type it keeps ``A``, the sum of
-the steps actually applied in the round (after limiting) plus a 2-bit residue carried from the previous round, and subtracts
+the changes that its updates made in the round (new value minus old, after limiting) plus a 2-bit residue carried from the
+previous round, and subtracts
 ``floor(A/4)`` from each of the four coefficients of that type (limited to the range), carrying ``A - 4 floor(A/4)`` as the new
 residue. The four-phase mean of each type then stays within one LSB of its value at the first round, apart from packet writes
 and limiting. The residues are cleared by reset and when ``ADAPT_ENABLE`` is written.

@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and again later with a second set of cases. Each row
+below holds a fault that a worked case showed, its severity, the fix now in the specification, and the testbench run (``+test=``
+name) or flow run that shows it. The cases from the second reading are DR-11 to DR-16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Frame A is complete and frame B breaks after 100 samples on a chain change. A's last 155 bins leave under the restarted count,
+       mixed with new samples, and A is accumulated half wrong. The first frame after reset fails alike.
+     - high
+     - Frame validity travels to the FFT output. After a break the FFT drains on zero input until A's last bin has left, and a frame
+       started during the drain is discarded. After reset and after a drain the next output frame is invalid.
+     - ``frames``
+   * - DR-2
+     - At K = 0 with continuous observation a completed bank lives 256 cycles, but classifying and summing with one map entry a bin
+       needs 512 accesses. The first window after reset is summed under a map that was never written.
+     - high
+     - The classifier runs once a round and writes the idle one of two map copies, two bins an entry. The engine reads one bank word
+       and one entry a cycle, 128 cycles. A map-valid flag holds the engine idle after reset.
+     - ``classify``, ``adapt``
+   * - DR-3
+     - A skew of +511 perturbed by +8 wraps to -505, the update saturates it at -512, and the next pair wraps it back.
+     - high
+     - The perturbed value is limited to the coefficient's range before it reaches the lanes.
+     - ``adapt``
+   * - DR-4
+     - Offset mismatch puts lines at 0, 1 and 2 GHz, which are not images of the carrier, so the offsets get no error signal and
+       random-walk.
+     - high
+     - The classifier marks offset-spur bins, and the engine sums them for an offset coefficient.
+     - ``adapt``
+   * - DR-5
+     - A carrier at three eighths of the interleaved rate is its own image, so a gain step moves the measured image energy by the
+       carrier's power and every update lowers all four gains.
+     - high
+     - A signal bin is never an image bin.
+     - ``classify``
+   * - DR-6
+     - About 2,000 FFT registers behind one small gate from synthesis arrive 100 to 150 ps after the free registers and beyond 350 ps.
+     - high
+     - Gates of drive 4 at the first branch level, enables replicated a branch, data enables below 32 registers, a 300 ps budget.
+     - clock script on the routed design (not yet run)
+   * - DR-7
+     - Instance 3 is reset after a header for instance 5 has passed and released inside the next packet, so instance 5 completes the
+       first packet with the second one's tail.
+     - high
+     - The reset clears the east valid registers, the packet port forwards only from the next start word and the observation port only
+       from the next ``west_frame``, and a start word inside an open packet discards it.
+     - ``reset``
+   * - DR-8
+     - ``K`` written from 4 to 2 between the two windows of a pair makes the step about 75 times too large. An alarm or a write to
+       the coefficient in mid-pair fails alike.
+     - medium
+     - The pair's settings are copied at its start, an alarm or a coefficient write abandons the pair, and an alarm wins over a
+       clearing write.
+     - ``collisions``
+   * - DR-9
+     - With 11 or 13 taps lane 3 needs a sample two cycles ahead, which would make the latency 9.
+     - medium
+     - The latency is 8 for every tap count; the second lookahead cycle replaces an arithmetic stage.
+     - every run (latency figure), ``tests/run_taps.sh``
+   * - DR-10
+     - The unit table summed to 50,000 and under-counted repair.
+     - medium
+     - The table was rebalanced with 4,300 cells of repair, and the first synthesis replaces the estimates.
+     - first synthesis and placement in runs/
+   * - DR-11
+     - With matched gains the energy difference is noise. An arithmetic shift turns a small negative difference into -1 and a
+       positive one into 0, so the gains rise by half an LSB a visit, and nothing measured pulls a common change back. The gains
+       would reach 2.0 within about 0.2 s and clip.
+     - high
+     - The step is rounded toward zero, and after each round the engine removes the common change of each coefficient type, carrying
+       the remainder.
+     - ``adapt``
+   * - DR-12
+     - With a three-edge reset tree, the output and east valid registers were free one edge after the pin register, two edges before
+       the packet control, so a start word could leave with no packet behind it.
+     - high
+     - Those registers are held clear while the pin register or any tree stage is asserted, and the reset pulse must last four edges.
+     - ``reset``
+   * - DR-13
+     - With one settling frame, the first 130 samples of the measured frame were still sent with the previous coefficient's
+       perturbation, which biases every update.
+     - high
+     - A frame that starts before a restart plus ``LOOP_DELAY`` is never accumulated, nor any frame inside the FFT at the restart,
+       and only then are settling frames counted, for classification windows too.
+     - ``adapt``, ``collisions``
+   * - DR-14
+     - A synchronous reset did not reach FFT registers behind a gate closed by an idle enable, so stale frame validity survived reset.
+     - high
+     - Every clock gate is open while the reset tree is asserted.
+     - ``reset``
+   * - DR-15
+     - A packet write to gain 2 between the windows of a pair for gain 0 raised the image energy of the second window, and gain 0 moved.
+     - medium
+     - A packet write to any of the twelve coefficients abandons the pair, keeps the written value and restarts the pair.
+     - ``collisions``
+   * - DR-16
+     - With ``west_frame`` 300 samples after the last one, the plan left open whether the 44 unflagged samples start a frame.
+     - medium
+     - Each frame needs its own flag. An unflagged sample after a complete frame breaks the next frame and starts the drain.
+     - ``frames``
