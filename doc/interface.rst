@@ -7,9 +7,8 @@ or in the specification's arithmetic chapters, once.
 Ports
 -----
 
-All ports are synchronous to ``clk``. A cycle is the interval between two rising edges. An input that is *sampled at edge e*
-is captured by its pin register at edge ``e``. An output that is *driven in cycle c* comes from a register loaded at the edge
-that opens cycle ``c``.
+All ports are synchronous to ``clk``. Edges are numbered, and cycle ``c`` is the interval that ends at edge ``c``. An input on the
+pins in cycle ``c`` is *sampled at edge c* by its register. An output in cycle ``c`` comes from a register loaded at edge ``c-1``.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +313,8 @@ Every write and read is acknowledged in the header.
      - 0x0000
      - 9:0 skew of lane ``p``, signed 1.9 of a sub-DAC period
 
-``K`` values 5 to 7 act as 4. ``SETTLE`` 0 acts as 1. ``ALARM`` bit ``p`` is set in every cycle in which ``dac_alarm[p]`` is
-sampled high, and cleared by writing 1 to it. A set and a clearing write in the same cycle leave the bit set. ``STATUS.INDEX`` is
+``K`` values 5 to 7 act as 4, and ``SETTLE`` 0 acts as 1, but ``WINDOW`` reads back the fields as written. ``ALARM`` bit ``p``
+is set at edge ``e+1`` when ``dac_alarm[p]`` is sampled high at edge ``e``, and cleared by writing 1 to it. A set and a clearing write in the same cycle leave the bit set. ``STATUS.INDEX`` is
 the coefficient under test, numbered as in `Coefficient order`_. ``STATUS.ROUNDS`` counts completed rounds modulo 256.
 ``STATUS.MAP_COPY`` is the image-map copy that the update engine uses. It resets to 0, and a classification writes copy
 ``1 - MAP_COPY`` and then toggles it, so the first classification after reset writes copy 1. ``PAIR_ACTIVE`` is 1 while a pair
@@ -329,8 +328,8 @@ rate can be measured from two reads.
 A write to ``MEMORY_ADDRESS`` reads one word. With ``MAP`` = 0 the address (0 to 127) selects a word of the completed spectrum
 bank, which holds the bins ``k`` and ``k+128`` for ``k`` equal to the address bit-reversed in 7 bits, ``k`` in bits 31:0 and
 ``k+128`` in bits 63:32. With ``MAP`` = 1 the address (0 to 255) selects an image-map entry, copy 0 at 0 to 127 and copy 1 at
-128 to 255, in bits 31:0 and with bits 63:32 zero. The data registers hold the word from edge ``e+8`` on, where ``e`` samples the
-write's data word, until the next such write. Memory reads take priority over the update engine and the classifier for one cycle
+128 to 255, in bits 31:0 and with bits 63:32 zero. The data registers take the word at an edge from ``e+3`` to ``e+8``, where ``e`` samples the
+write's data word, and hold it until the next such write. Memory reads take priority over the update engine and the classifier for one cycle
 each.
 
 Coefficient order
@@ -358,7 +357,7 @@ that samples it high. The reset window is stated in edges from these.
    * - ``dac_valid``, ``dac_data``, ``east_obs_valid``, ``east_pkt_valid``, ``east_frame`` forced to 0
      - loaded at edges ``A+1`` to ``R+2``, so 0 in cycles ``A+2`` to ``R+3``
    * - first input accepted
-     - sampled at edge ``R+2``
+     - sampled at edge ``R+3``
    * - first output that can be non-zero
      - cycle ``R+4``
 
@@ -368,11 +367,11 @@ is asserted, so a register behind a gate whose enable is low still takes its res
 
 Reset returns every register of the table above to its reset value, clears the map-valid flag, sets the update engine idle,
 marks the FFT's contents invalid and empties both spectrum banks' validity (the completed bank reads stale data until the first
-window completes). The memories' contents are not cleared. Samples sampled before edge ``R+2`` count as zero samples in the
+window completes). The memories' contents are not cleared. Samples sampled before edge ``R+3`` count as zero samples in the
 transmit stream.
 
-After reset the packet port forwards words only from the next start word sampled at ``R+2`` or later, and the observation port
-forwards only from the next ``west_frame`` sampled at ``R+2`` or later: until then ``east_obs_valid`` and ``east_frame`` stay 0.
+After reset the packet port forwards words only from the next start word sampled at ``R+3`` or later, and the observation port
+forwards only from the next ``west_frame`` sampled at ``R+3`` or later: until then ``east_obs_valid`` and ``east_frame`` stay 0.
 From that flag on, the observation bus is forwarded whatever its chain.
 
 Requests that meet
@@ -387,7 +386,8 @@ Requests that meet
    * - packet write and engine update of one coefficient
      - the packet's value is kept; the engine repeats the pair
    * - packet write to any coefficient during a pair
-     - the pair is abandoned, the perturbation removed, the written value kept, and the pair restarts with full settling
+     - the pair is abandoned, the perturbation removed at the write edge, the written value kept, and the pair restarts with
+       full settling
    * - packet write to any coefficient during a classification window
      - the classification window restarts with full settling
    * - packet write and the engine's mean correction on one coefficient
