@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 status=0
 for taps in 5 9 13; do
-    out=build/taps/$taps
+    out=${TAPS_BUILD:-build/taps}/$taps
     mkdir -p "$out"
     if ! verilator --binary --timing -Wno-fatal -j 2 --threads 1 --top-module tic_taps_tb -GTAPS=$taps \
         -Mdir "$out" -o tic_taps_tb tests/tic_taps_tb.sv rtl/*.v tb/models/*.v > "$out/build.log" 2>&1; then

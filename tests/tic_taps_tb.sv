@@ -58,7 +58,7 @@ module tic_taps_tb #(
     );
 
     localparam int RELEASE = 9;
-    localparam int BASE = RELEASE + 2;
+    localparam int BASE = RELEASE + 3;
 
     int edge_count = 0;
     int lines = 0;
