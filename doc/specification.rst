@@ -262,8 +262,12 @@ Rounds
 ~~~~~~
 
 While ``ADAPT_ENABLE`` is 1 and no ``ALARM`` bit is set, the update engine runs rounds. A round starts with a classification window
-with no perturbation. When it completes, the classifier reads the completed bank once (128 words), keeps the signal bins in a
-256-bit register and writes the classes of every bin into the idle copy of the image map (entries ``128c + m`` of copy ``c``). The
+with no perturbation. When it completes, the classifier reads the completed bank once (128 words) and writes the classes of every
+bin into the idle copy of the image map (entries ``128c + m`` of copy ``c``). Inside the observation window a bin ``b`` can only
+have the image partner ``(-2 CENTRE - b) mod 256``, because the images of ``q`` that differ from ``q`` are congruent to ``-q``
+modulo 256, so the classifier reads the bank words in pairs that hold each other's partners and writes each entry right behind
+its reads. Once the classification window is complete the map is written in full, and an alarm, a cleared ``ADAPT_ENABLE`` or a
+coefficient write during that writing takes effect before the first pair. The
 engine then uses that copy for the rest of the round and sets ``MAP_VALID``. The other copy keeps the previous round's classes.
 
 Pairs
@@ -283,7 +287,8 @@ then ``E-``. The update is then
    c[i] \leftarrow \mathrm{lim}_i(c[i] - \mathrm{step})
 
 with ``SHIFT`` of the coefficient's type. The step is rounded toward zero, so noise that is symmetric about zero gives no drift.
-The perturbation is removed at the update edge and the next pair starts at the following edge.
+The perturbation is removed at the update edge and the next pair starts at the following edge. A pair ends at its update
+edge, so a packet write to another coefficient at that edge leaves the update standing.
 
 Mean correction
 ~~~~~~~~~~~~~~~
