@@ -141,7 +141,7 @@ def steep(count, rng, low=-32768, high=32767):
 
 
 def transmit_cases():
-    case = TransmitCase(9, 9001)
+    case = TransmitCase(5, 9001)
 
     # reset coefficients
     case.random(120)

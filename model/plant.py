@@ -84,7 +84,7 @@ class Plant:
 
     def __init__(self, tones, gain_error=(0, 0, 0, 0), offset_error=(0, 0, 0, 0),
                  skew_error=(0.0, 0.0, 0.0, 0.0), centre=256, delay=20, noise=2, seed=1,
-                 receiver_shift=31, taps=9):
+                 receiver_shift=31, taps=5):
         self.tones = tones
         self.gain = [65536 + int(error) for error in gain_error]
         self.offset = [int(error) for error in offset_error]

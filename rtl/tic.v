@@ -1,5 +1,5 @@
 module tic #(
-    parameter TAPS = 9
+    parameter TAPS = 5
 ) (
     input clk,
     input rst_n,
