@@ -27,27 +27,31 @@ module tic_sram_1p #(
 
     // an unsupported size instantiates a module that does not exist, so elaboration stops
     generate
-        if (WORDS == 128 && BITS <= MACRO_BITS) begin : g_macro
-            fakeram7_128x64 u_macro (
-                .clk(clk),
-                .ce_in(enable),
-                .we_in(write_enable),
-                .addr_in(address),
-                .wd_in(macro_write_data),
-                .rd_out(macro_read_data)
-            );
-        end else if (WORDS == 256 && BITS <= MACRO_BITS) begin : g_macro
-            fakeram7_256x32 u_macro (
-                .clk(clk),
-                .ce_in(enable),
-                .we_in(write_enable),
-                .addr_in(address),
-                .wd_in(macro_write_data),
-                .rd_out(macro_read_data)
-            );
-        end else begin : g_macro
-            tic_sram_1p_size_not_supported u_macro ();
-        end
+        case ((BITS <= MACRO_BITS) ? WORDS : 0)
+            128: begin : g_macro
+                fakeram7_128x64 u_macro (
+                    .clk(clk),
+                    .ce_in(enable),
+                    .we_in(write_enable),
+                    .addr_in(address),
+                    .wd_in(macro_write_data),
+                    .rd_out(macro_read_data)
+                );
+            end
+            256: begin : g_macro
+                fakeram7_256x32 u_macro (
+                    .clk(clk),
+                    .ce_in(enable),
+                    .we_in(write_enable),
+                    .addr_in(address),
+                    .wd_in(macro_write_data),
+                    .rd_out(macro_read_data)
+                );
+            end
+            default: begin : g_macro
+                tic_sram_1p_size_not_supported u_macro ();
+            end
+        endcase
     endgenerate
 
 endmodule

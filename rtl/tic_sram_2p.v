@@ -28,33 +28,37 @@ module tic_sram_2p #(
 
     // an unsupported size instantiates a module that does not exist, so elaboration stops
     generate
-        if (WORDS == 128 && BITS <= MACRO_BITS) begin : g_macro
-            fakeregfile_128x64 u_macro (
-                .rclk(clk),
-                .ren_in(read_enable),
-                .raddr_in(read_address),
-                .rdata_out(macro_read_data),
-                .wclk(clk),
-                .wen_in(write_enable),
-                .waddr_in(write_address),
-                .wdata_in(macro_write_data),
-                .wmask_in({MACRO_BITS{1'b1}})
-            );
-        end else if (WORDS == 64 && BITS <= MACRO_BITS) begin : g_macro
-            fakeregfile_64x64 u_macro (
-                .rclk(clk),
-                .ren_in(read_enable),
-                .raddr_in(read_address),
-                .rdata_out(macro_read_data),
-                .wclk(clk),
-                .wen_in(write_enable),
-                .waddr_in(write_address),
-                .wdata_in(macro_write_data),
-                .wmask_in({MACRO_BITS{1'b1}})
-            );
-        end else begin : g_macro
-            tic_sram_2p_size_not_supported u_macro ();
-        end
+        case ((BITS <= MACRO_BITS) ? WORDS : 0)
+            128: begin : g_macro
+                fakeregfile_128x64 u_macro (
+                    .rclk(clk),
+                    .ren_in(read_enable),
+                    .raddr_in(read_address),
+                    .rdata_out(macro_read_data),
+                    .wclk(clk),
+                    .wen_in(write_enable),
+                    .waddr_in(write_address),
+                    .wdata_in(macro_write_data),
+                    .wmask_in({MACRO_BITS{1'b1}})
+                );
+            end
+            64: begin : g_macro
+                fakeregfile_64x64 u_macro (
+                    .rclk(clk),
+                    .ren_in(read_enable),
+                    .raddr_in(read_address),
+                    .rdata_out(macro_read_data),
+                    .wclk(clk),
+                    .wen_in(write_enable),
+                    .waddr_in(write_address),
+                    .wdata_in(macro_write_data),
+                    .wmask_in({MACRO_BITS{1'b1}})
+                );
+            end
+            default: begin : g_macro
+                tic_sram_2p_size_not_supported u_macro ();
+            end
+        endcase
     endgenerate
 
 endmodule
