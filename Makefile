@@ -1,0 +1,107 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+PYTHON ?= python3
+
+RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
+FLOW_WORK ?= $(CURDIR)/build/flow
+RESULTS = $(FLOW_WORK)/results/asap7/tic/base
+LOGS = $(FLOW_WORK)/logs/asap7/tic/base
+REPORTS = $(FLOW_WORK)/reports/asap7/tic/base
+STAMPS = $(FLOW_WORK)/stamps
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can change it.
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN, which SDFH replaces.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	TIC_ROOT=$(CURDIR) TIC_RTL_FILES="$(RTL_FILES)" \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# stage inputs, compared by content
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk flow/tic_func.sdc
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl \
+	flow/scan_replace.tcl flow/pdn.tcl flow/check_supply.tcl
+PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/check_flow.tcl
+
+.PHONY: synth floorplan global_place place ci function early check_floorplan timing clean_flow FORCE
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+global_place: $(STAMPS)/global_place.done
+place: $(STAMPS)/place.done timing
+
+$(STAMPS)/synth.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@{ cat $(SYNTH_INPUTS); echo '$(DONT_USE_CELLS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(FLOORPLAN_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/place.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(PLACE_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis, then the cell count by unit
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	$(PYTHON) scripts/count_cells.py $(RESULTS)/1_2_yosys.v > $(FLOW_WORK)/cell_count.rst
+	cat $(FLOW_WORK)/cell_count.rst
+	touch $@
+
+# Past synthesis the stages run by ORFS's do- targets, which skip its own checks of
+# file dates: the stamps above already decide what is out of date.
+$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.sum
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+# global placement alone, for CI
+$(STAMPS)/global_place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sum
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/global_place.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# worst paths at the slow corner and the placed cell count
+timing: $(STAMPS)/place.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
+		TIC_TIMING_ODB=3_place.odb TIC_TIMING_SDC=3_place.sdc
+
+# checks on the placed design
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+EARLY_OUT ?= $(FLOW_WORK)/early
+
+check_floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		TIC_CHECK_ODB=$(PLACED_ODB)
+
+early:
+	signoff run signoff/tic.toml --early $(PLACED_ODB) --out $(EARLY_OUT)
+
+# The flow checks run at global placement. The floorplan check judges keep-outs, so it
+# needs the legalized placement.
+SIGNOFF_OUT ?= $(CURDIR)/build/signoff
+
+# model self-test, vectors up to date, sign-off's function checks
+function:
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+	signoff run signoff/tic.toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/ci-function
+
+ci: function
+	$(MAKE) place
+	$(MAKE) check_floorplan
+	$(MAKE) early
+
+clean_flow:
+	rm -rf $(FLOW_WORK)

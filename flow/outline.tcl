@@ -1,0 +1,60 @@
+# The outline follows the synthesized netlist, with every DFFHQN counted at the area of
+# the SDFH that replaces it after the floorplan.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+foreach lib [$db getLibs] {
+    set found [$lib findSite $::env(PLACE_SITE)]
+    if {$found ne "NULL"} {
+        set site [$found getWidth]
+        set row [$found getHeight]
+    }
+}
+
+proc master_area {master dbu} {
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master $dbu]}]
+        continue
+    }
+    set name [$master getName]
+    if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} $name -> drive flavour]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        if {$master eq "NULL"} {
+            utl::error FLW 901 "no scan flop replaces $name"
+        }
+    }
+    set cell_area [expr {$cell_area + [master_area $master $dbu]}]
+}
+
+# core from utilization, die from the aspect ratio with a margin of eight rows, so that the
+# core corner lies on both the row grid and the M4 tracks
+set utilization $::env(TIC_UTILIZATION)
+set aspect $::env(TIC_ASPECT)
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set margin [expr {8.0 * $row / $dbu}]
+set a $aspect
+set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
+set c [expr {4.0 * $margin * $margin - $core_area}]
+set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+
+set site_um [expr {double($site) / $dbu}]
+set row_um [expr {double($row) / $dbu}]
+set core_width [expr {ceil(($die_width - 2.0 * $margin) / $site_um) * $site_um}]
+set core_height [expr {ceil(($aspect * $die_width - 2.0 * $margin) / $row_um) * $row_um}]
+set die_width [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+    [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+utl::info FLW 900 [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%, aspect %.4f" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$die_height / $die_width}]]

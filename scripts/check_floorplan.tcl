@@ -1,0 +1,279 @@
+# Holds a placed database and the flow's settings to the floorplan and scan targets.
+# Run through the flow's environment: make check_floorplan [PLACED_ODB=...]
+read_db $::env(TIC_CHECK_ODB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set failures 0
+
+proc fail {message} {
+    puts "FAIL: $message"
+    incr ::failures
+}
+
+proc um {value} {
+    format %.3f [expr {double($value) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+}
+
+# outline and utilization
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die xMax] - [$die xMin]}]
+set die_height [expr {[$die yMax] - [$die yMin]}]
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+set aspect [expr {double($die_height) / $die_width}]
+if {abs($aspect - 1.4) > 0.007} {
+    fail "outline height to width is [format %.4f $aspect], not 1.4"
+}
+if {$::env(TIC_ASPECT) != 1.4 || $::env(TIC_UTILIZATION) != 0.54} {
+    fail "the flow sizes the core for aspect $::env(TIC_ASPECT) and utilization $::env(TIC_UTILIZATION)"
+}
+set cell_area 0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+        lappend cells $inst
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+set utilization [expr {100.0 * $cell_area / (double($core_width) * $core_height)}]
+puts [format "outline %s x %s um, core %s x %s um, utilization %.1f%%" \
+    [um $die_width] [um $die_height] [um $core_width] [um $core_height] $utilization]
+if {$utilization < 52.0 || $utilization > 64.0} {
+    fail [format "utilization %.1f%% is outside 52%% to 64%% (54%% at the start, plus repair)" $utilization]
+}
+
+# macros: below the band, flush with a core edge, channels for taps, pins facing east
+set band_bottom [expr {[$core yMax] - $core_height / 5}]
+set tap_row [expr {round(14.0 * $dbu)}]
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$box yMax] > $band_bottom} {
+        fail "$name reaches into the west-east band"
+    }
+    if {[$box xMin] != [$core xMin] && [$box yMin] != [$core yMin]} {
+        fail "$name is not flush with the west or south core edge"
+    }
+    set pins_x 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin_box [$iterm getBBox]
+        incr pins_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        incr pins
+    }
+    if {$pins && $pins_x / $pins <= ([$box xMin] + [$box xMax]) / 2} {
+        fail "$name ([$inst getOrient]) has its pins facing west, away from the logic"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] && [$other_box xMin] >= [$box xMax]} {
+            set channel [expr {[$other_box xMin] - [$box xMax]}]
+            if {$channel > 0 && $channel < $tap_row} {
+                fail "channel of [um $channel] um between $name and [$other getName] is too narrow for taps"
+            }
+        }
+    }
+}
+foreach inst $cells {
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set macro_box [$macro getBBox]
+        if {[$box xMin] < [$macro_box xMax] && [$macro_box xMin] < [$box xMax] &&
+            [$box yMin] < [$macro_box yMax] && [$macro_box yMin] < [$box yMax]} {
+            fail "[$inst getName] overlaps [$macro getName]"
+        }
+    }
+}
+
+# pins: sides and layers, west and east partners level
+proc pin_place {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set die [[ord::get_db_block] getDieArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set side [lindex [lsort -integer -index 1 [list \
+        [list west [expr {$x - [$die xMin]}]] [list east [expr {[$die xMax] - $x}]] \
+        [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]] 0 0]
+    return [list $side [[$box getTechLayer] getName] $x $y]
+}
+
+set m5_pitch [expr {round(0.048 * $dbu)}]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M7"} {
+                    fail "supply pin $name has a shape on [[$box getTechLayer] getName], not M7"
+                }
+            }
+        }
+        continue
+    }
+    if {[llength [$bterm getBPins]] == 0} {
+        fail "port $name is not placed"
+        continue
+    }
+    lassign [pin_place $name] side layer x y
+    switch -glob $name {
+        west_* { set want {west M4} }
+        east_* { set want {east M4} }
+        dac_* - clk { set want {south M5} }
+        default { set want {north M5} }
+    }
+    if {[list $side $layer] ne $want} {
+        fail "$name is on the $side edge on $layer, not on the [lindex $want 0] edge on [lindex $want 1]"
+    }
+    if {[string match west_* $name]} {
+        set partner [string map {west_ east_} $name]
+        lassign [pin_place $partner] partner_side partner_layer partner_x partner_y
+        if {$partner_y != $y || $partner_layer ne $layer} {
+            fail "$name and $partner are not level on one layer"
+        }
+        if {$y < $band_bottom || $y > [$core yMax]} {
+            fail "$name lies outside the west-east band"
+        }
+    }
+    if {$name eq "clk" && abs($x - ([$die xMin] + [$die xMax]) / 2) > $m5_pitch} {
+        fail "clk is not at the middle of the south edge"
+    }
+}
+
+# scan: every flop a scan flop, eight chains from scan_in to scan_out
+proc is_buffer {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# The scan inputs and scan outputs that a net reaches through buffers and inverters, as
+# {kind object} pairs.
+proc sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[sinks [$output getNet]]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list iterm $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match "scan_out*" [$bterm getName]]} {
+            lappend found [list bterm $bterm]
+        }
+    }
+    return $found
+}
+
+# The port or cell output that drives a net, looking back through buffers and inverters.
+proc source_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        return [source_of [$input getNet]]
+                    }
+                }
+            }
+            return "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return ""
+}
+
+set scan_flops {}
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|ASYNC_DFF|DHL|DLL|SDFL)} $master]} {
+        fail "[$inst getName] is a $master, not a scan flop"
+    }
+    if {[regexp {^SDFH} $master]} {
+        lappend scan_flops $inst
+        if {[source_of [[$inst findITerm SE] getNet]] ne "scan_en"} {
+            fail "[$inst getName]/SE is not driven by scan_en"
+        }
+    }
+    if {[regexp {^ICG} $master] && [source_of [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        fail "clock gate [$inst getName] has its test enable off scan_en"
+    }
+}
+set visited [dict create]
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while {1} {
+        set next [sinks $net]
+        if {[llength $next] != 1} {
+            fail "chain $chain branches or stops after $length flops ([llength $next] scan loads)"
+            break
+        }
+        lassign [lindex $next 0] kind next
+        if {$kind eq "bterm"} {
+            if {[$next getName] ne "scan_out\[$chain\]"} {
+                fail "chain $chain ends at [$next getName]"
+            }
+            break
+        }
+        set inst [$next getInst]
+        if {[dict exists $visited $inst]} {
+            fail "[$inst getName] is reached twice"
+            break
+        }
+        dict set visited $inst $chain
+        incr length
+        set net [[$inst findITerm QN] getNet]
+    }
+    lappend lengths $length
+}
+puts "scan chains: [join $lengths {, }] flops, [llength $scan_flops] scan flops in all"
+if {[dict size $visited] != [llength $scan_flops]} {
+    fail "[expr {[llength $scan_flops] - [dict size $visited]}] scan flops are in no chain"
+}
+if {[tcl::mathfunc::max {*}$lengths] > [tcl::mathfunc::min {*}$lengths] + [llength $lengths]} {
+    fail "chains are unbalanced: [join $lengths {, }]"
+}
+
+# routing layers: signals on M2 to M7 over the cells' M1, supplies no higher than M7
+if {$::env(MIN_ROUTING_LAYER) ne "M2" || $::env(MAX_ROUTING_LAYER) ne "M7"} {
+    fail "signals route on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not M2 to M7"
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] in {M8 M9 Pad}} {
+                fail "[$net getName] has a special wire on [$layer getName]"
+                break
+            }
+        }
+    }
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+}
+puts "check_floorplan: passed"
