@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/pins.tcl flow/macros.
 	flow/scan_replace.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/check_flow.tcl
 
-.PHONY: synth floorplan global_place place ci function early check_floorplan timing clean_flow FORCE
+.PHONY: synth floorplan global_place place ci function picture early check_floorplan timing clean_flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -105,3 +105,19 @@ ci: function
 
 clean_flow:
 	rm -rf $(FLOW_WORK)
+
+# small layout picture of the placed database
+PICTURE ?= $(FLOW_WORK)/placed.png
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(wildcard $(PLATFORM_LEF)/asap7sc7p5t_DFF*.lef) \
+	$(foreach macro,fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_LEF)/$(macro).lef)
+comma = ,
+empty =
+space = $(empty) $(empty)
+
+picture: $(STAMPS)/place.done
+	echo 'read_db $(PLACED_ODB); write_def $(FLOW_WORK)/placed.def' > $(FLOW_WORK)/write_def.tcl
+	openroad -no_init -exit $(FLOW_WORK)/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(FLOW_WORK)/placed.def \
+		-rd lefs=$(subst $(space),$(comma),$(strip $(PICTURE_LEFS))) -rd png=$(PICTURE)
