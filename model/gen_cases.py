@@ -261,7 +261,7 @@ def transmit_cases():
 
 # observation scripts with adaptation off
 
-DRIVE, IDLE, WRITE, READ, BANK, RESET = range(6)
+DRIVE, IDLE, WRITE, READ, BANK, RESET, WRITE_AHEAD = range(7)
 
 
 class Script:
@@ -282,6 +282,11 @@ class Script:
 
     def write(self, address, data):
         self.actions.append((WRITE, address, data & 0xFFFF))
+
+    def write_ahead(self, address, data, lead):
+        """A coefficient write whose data word goes with the sample `lead` cycles on, while the samples run."""
+        assert 0x20 <= address < 0x2C and lead >= 2
+        self.actions.append((WRITE_AHEAD, address, data & 0xFFFF, lead))
 
     def read(self, address, mask=0xFFFF):
         self.actions.append((READ, address, mask))
@@ -317,12 +322,13 @@ class Script:
         idle = (0, 0, 0, 0, 0)
 
         def fresh():
-            return {"bus": [], "restarts": [], "checks": [], "registers": dict(model.REGISTER_RESET),
-                    "coefficients": list(model.COEFFICIENT_RESET)}
+            return {"bus": [], "restarts": [], "window_writes": [], "checks": [],
+                    "registers": dict(model.REGISTER_RESET), "coefficients": list(model.COEFFICIENT_RESET)}
 
         def close(segment):
             frames, _ = model.observe(segment["bus"], INSTANCE, latency, power_latency)
-            windows = model.power_stage(frames, segment["restarts"], model.REGISTER_RESET[model.WINDOW])
+            windows = model.power_stage(frames, segment["restarts"], model.REGISTER_RESET[model.WINDOW],
+                                        segment["window_writes"])
             for cycle, kind, address, registers in segment["checks"]:
                 done = [window for window in windows if window.completed < cycle]
                 if kind == BANK:
@@ -355,6 +361,17 @@ class Script:
                                                     registers[model.WINDOW]))
                 elif address in registers:
                     registers[address] = data
+                    if address == model.WINDOW:
+                        segment["window_writes"].append((len(bus) - 1, data))
+            elif kind == WRITE_AHEAD:
+                _, address, data, lead = action
+                registers = segment["registers"]
+                index = address - 0x20
+                value = model.coefficient_from_register(index, data)
+                if value != segment["coefficients"][index]:
+                    segment["coefficients"][index] = value
+                    segment["restarts"].append((len(bus) + lead + write_cycles - 1, registers[model.LOOP_DELAY] & 0x3FF,
+                                                registers[model.WINDOW]))
             elif kind == READ:
                 segment["checks"].append((len(bus), READ, action[1], dict(segment["registers"])))
                 bus += [idle] * read_cycles
@@ -387,6 +404,8 @@ class Script:
                 records.append((IDLE << 60) | action[1])
             elif kind == WRITE:
                 records.append((WRITE << 60) | (action[1] << 16) | action[2])
+            elif kind == WRITE_AHEAD:
+                records.append((WRITE_AHEAD << 60) | (action[3] << 32) | (action[1] << 16) | action[2])
             elif kind == READ:
                 _, address, mask = action
                 records.append((READ << 60) | (mask << 32) | (address << 16) | (next(results) & 0xFFFF))
@@ -571,12 +590,54 @@ def frames_case():
     script.frame(random_frame(), count=60)
     script.idle(100)
     script.read(WINDOWS_ADDRESS)
+    script.other_chain(5)
+    script.idle(400)
+
+    # a restart in a pause of the samples, while a good frame waits inside the FFT with its first bins out
+    paused = random_frame()
+    restart(script, 1027)
+    script.frame(random_frame())
+    script.frame(random_frame())
+    script.frame(paused, count=13)
+    restart(script, 1021)
+    script.frame(paused[13:], flag=False)
+    script.frame(random_frame())
+    script.frame(tone(41, 6000))
+    broken(40)
+    script.idle(400)
+    script.bank()
+
+    # the same with the samples running through the restart
+    restart(script, 1027)
+    script.frame(random_frame())
+    script.frame(random_frame())
+    script.write_ahead(GAIN_ADDRESS[0], 1021, 11)
+    script.frame(random_frame())
+    script.frame(random_frame())
+    script.frame(tone(23, 6000))
+    broken(40)
+    script.idle(400)
+    script.bank()
+
+    # SETTLE written while a settling frame comes in counts from the next restart
+    settling = random_frame()
+    restart(script, 1025)
+    script.frame(settling, count=100)
+    script.write(model.WINDOW, 0x0030)
+    script.frame(settling[100:], flag=False)
+    for _ in range(3):
+        script.frame(random_frame())
+    broken(40)
+    script.idle(400)
+    script.bank()
+    script.write(model.WINDOW, 0x0010)
     script.write_case("frames")
 
 
 # continuous observation with adaptation
 
-EVENT_KIND = {"write": 1, "read": 2, "memory": 3, "alarm": 4, "locate": 5, "collide": 6, "alarm_clear": 7}
+EVENT_KIND = {"write": 1, "read": 2, "memory": 3, "alarm": 4, "locate": 5, "collide": 6, "alarm_clear": 7,
+              "update_alarm": 8}
 EVENT_SPAN = {"write": (-1, 0), "read": (-1, 0), "memory": (-1, 16), "alarm": (0, 0), "alarm_clear": (-4, 2)}
 
 
@@ -626,10 +687,18 @@ class LoopCase:
                     raise AssertionError("%s: collision in frame %d without an engine step" % (self.name, j))
                 self.events.append((j, 0, "collide", address, data))
                 model_events.append(("update_write", address, data))
+        for j_alarm, bits, shift, name in self.update_alarms:
+            if j_alarm == j:
+                if not stepping:
+                    raise AssertionError("%s: update alarm in frame %d without an engine step" % (self.name, j))
+                self.fired[name] = j
+                self.events.append((j, 0, "update_alarm", bits, shift))
+                model_events.append(("update_alarm", bits))
         return model_events
 
-    def run(self, collisions=()):
+    def run(self, collisions=(), update_alarms=()):
         self.collisions = list(collisions)
+        self.update_alarms = list(update_alarms)
         self.plant.centre = self.plant.initial_centre
         self.engine, self.library, self.schedule = plants.loop(self.plant, self.frames, self.setup, self.decide,
                                                                follow_centre=self.follow_centre)
@@ -651,7 +720,7 @@ class LoopCase:
                 continue
             if other_kind == "locate":
                 spans.append((offset - 1, offset + 2 * rest[1] - 2))
-            elif other_kind == "collide":
+            elif other_kind in ("collide", "update_alarm"):
                 spans.append((0, 255))
             else:
                 first, last = EVENT_SPAN[other_kind]
@@ -712,7 +781,7 @@ class LoopCase:
             raise AssertionError("%s: no room for a memory read in frame %d" % (self.name, j))
         entry = self.trace[j]
         if map_select:
-            if self.stepped(j):
+            if any(record["frame"] == j for record in self.engine.classifications):
                 raise AssertionError("%s: map read in frame %d, which the classifier may be writing" % (self.name, j))
             copy = entry["maps"][address >> 7]
             if copy is None:
@@ -754,6 +823,8 @@ class LoopCase:
                 word |= (rest[0] << 80) | rest[1]
             elif kind in ("alarm", "alarm_clear"):
                 word |= rest[0] << 64
+            elif kind == "update_alarm":
+                word |= ((rest[1] & 0xFF) << 72) | (rest[0] << 64)
             elif kind == "locate":
                 word |= (rest[0] << 80) | (rest[1] << 64)
             records.append(word)
@@ -906,15 +977,18 @@ def limits_case():
     ends = [(GAIN_ADDRESS[0], 0), (GAIN_ADDRESS[1], 4095), (OFFSET_ADDRESS[0], -32768), (OFFSET_ADDRESS[1], 32767),
             (SKEW_ADDRESS[0], -512), (SKEW_ADDRESS[1], 511)]
     setup = setup_writes(steps=(0x0440, 0x02FF, 0x0AC8), threshold=0x00080000, coefficients=ends)
-    case = LoopCase("limits", plant, setup, 106)
+    case = LoopCase("limits", plant, setup, 212)
     engine = case.run()
     for index in (0, 1, 4, 5, 8, 9):
         record = pair_frames(engine, index, 0)[0]
         case.read(record["frame"], 0x20 + index)
         case.read(case.quiet_after(record["frame"] - 3), 0x20 + index)
-    j = engine.corrections[0]["frame"]
-    case.coefficients(j)
-    case.status(j)
+
+    # the second round's mean correction starts from that round's changes and the residues alone
+    for correction in engine.corrections[:2]:
+        j = correction["frame"]
+        case.coefficients(j)
+        case.status(j)
     case.write()
     return case
 
@@ -926,8 +1000,8 @@ def collisions_case():
     gains = [(GAIN_ADDRESS[p], value) for p, value in enumerate((1014, 1034, 1024, 1019))]
     setup = setup_writes(coefficients=gains)
 
-    def build(collisions):
-        case = LoopCase("collisions", plant, setup, 140, follow_centre=False)
+    def build(collisions, update_alarms=()):
+        case = LoopCase("collisions", plant, setup, 168, follow_centre=False)
 
         def later(name, frames):
             return lambda j, engine, window: name in case.fired and j >= case.fired[name] + frames
@@ -946,7 +1020,9 @@ def collisions_case():
         case.when("other coefficient", in_pair(8, "minus"), [(140, "write", GAIN_ADDRESS[2], 1027)])
         case.when("disable", in_pair(9, "plus"), [(120, "write", model.CONTROL, 0)])
         case.when("enable", later("disable", 2), [(120, "write", model.CONTROL, 1)])
-        engine = case.run(collisions)
+        for _, bits, _, name in update_alarms:
+            case.when(name + " cleared", later(name, 3), [(120, "write", model.ALARM, bits)])
+        engine = case.run(collisions, update_alarms)
         return case, engine
 
     # the engine's own update of gain 0 in the second round meets a packet write
@@ -956,6 +1032,15 @@ def collisions_case():
     data = target["before"] - 9 if target["after"] != target["before"] - 9 else target["before"] - 11
     collision = (target["frame"], GAIN_ADDRESS[0], data & 0xFFFF)
     case, engine = build([collision])
+
+    # alarms that set their bit at the update edge of a pair and one edge later, each cleared three frames on
+    first = [record for record in engine.pairs if record["index"] == 1 and record["frame"] > collision[0]][0]
+    alarms = [(first["frame"], 0x8, 0, "update alarm")]
+    case, engine = build([collision], alarms)
+    cleared = case.fired["update alarm cleared"]
+    second = [record for record in engine.pairs if record["index"] == 3 and record["frame"] > cleared][0]
+    alarms.append((second["frame"], 0x1, -1, "second update alarm"))
+    case, engine = build([collision], alarms)
 
     # locate the update edge on two gain pairs of the first round
     located = [record for record in engine.pairs if record["round"] == 0 and record["index"] < 4
@@ -991,6 +1076,36 @@ def collisions_case():
     repeat = [record for record in engine.pairs if record["index"] == 0 and record["frame"] > j][0]
     case.read(repeat["frame"], GAIN_ADDRESS[0])
     case.coefficients(case.quiet_after(repeat["frame"] + 1))
+
+    # paused after an alarm at an update edge, the update kept, and the next pair run from its start
+    for _, _, _, name in alarms:
+        j = case.fired[name]
+        index = [record for record in engine.pairs if record["frame"] == j][0]["index"]
+        case.status(j + 1)
+        case.read(j + 1, model.ALARM)
+        case.read(j + 1, 0x20 + index)
+        case.status(case.fired[name + " cleared"])
+    for index in (2, 3, 4):
+        record = [record for record in engine.pairs if record["index"] == index and record["frame"] > first["frame"]][0]
+        case.read(record["frame"], 0x20 + index)
+
+    # The engine starts its sum about 20 cycles into the frame, so a read at 18 cycles plus the word address
+    # meets its read of that word. The first sum of a pair meets a packet read of an empty map entry on the word
+    # of most image energy.
+    j = [entry["frame"] for entry in case.trace if entry["stepped"] and entry["phase"] == "minus"
+         and entry["index"] == 3][0]
+    entry = case.trace[j]
+    copy = (entry["status"] >> 1) & 1
+    entries = entry["maps"][copy]
+    words = entry["bank"].words
+
+    def image(m):
+        low = (words[m] & 0xFFFFFFFF) if entries[m] & model.IMAGE_BIT else 0
+        high = (words[m] >> 32) if (entries[m] >> 4) & model.IMAGE_BIT else 0
+        return low + high
+
+    m = max(range(128), key=image)
+    case.memory(j, 1, 128 * copy + entries.index(0), 18 + m, 18 + m)
     case.write()
     return case
 

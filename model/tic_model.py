@@ -336,6 +336,7 @@ class Frame:
         self.samples = []
         self.complete = False
         self.drained = False
+        self.opened = None
         self.accumulated = None
         self.reason = ""
 
@@ -366,6 +367,8 @@ def observe(bus, instance, latency=32, power_latency=8):
         nonlocal advance
         advance += 1
         for frame in list(pending):
+            if frame.opened is None and advance >= frame.first_advance + BINS + 1 + latency:
+                frame.opened = cycle + power_latency
             if advance >= frame.first_advance + 2 * BINS + latency:
                 frame.accumulated = cycle + power_latency
                 pending.remove(frame)
@@ -450,12 +453,13 @@ class Window:
         self.completed = completed
 
 
-def power_stage(frames, restarts=(), window_word=0x0010):
+def power_stage(frames, restarts=(), window_word=0x0010, window_writes=()):
     """Windows of good frames with adaptation off.
 
     restarts holds (edge, loop_delay, window_word) for each coefficient change, with the
-    WINDOW register value in force at that edge.  K is taken when a window takes its first
-    frame and SETTLE at each restart.
+    WINDOW register value in force at that edge, and window_writes holds (edge, word) for
+    each write of WINDOW.  SETTLE is taken at each restart, and K when a window takes its
+    first frame, that is when the first bin of that frame reaches the power stage.
     """
     spectra = frame_spectra(frames)
     events = []
@@ -465,6 +469,13 @@ def power_stage(frames, restarts=(), window_word=0x0010):
     for edge, loop_delay, word in restarts:
         events.append((edge, 0, (edge, loop_delay, word)))
     events.sort(key=lambda event: (event[0], event[1]))
+    writes = sorted(window_writes)
+
+    def word_at(time, since, word):
+        for edge, written in writes:
+            if since < edge <= time:
+                word = written
+        return word
 
     windows = []
     restart_list = []
@@ -472,9 +483,11 @@ def power_stage(frames, restarts=(), window_word=0x0010):
     current_k = None
     members = []
     word = window_word
+    word_edge = -1
     for time, kind, item in events:
         if kind == 0:
             edge, loop_delay, word = item
+            word_edge = edge
             restart_list.append((edge, loop_delay))
             members = []
             current_k = None
@@ -489,7 +502,8 @@ def power_stage(frames, restarts=(), window_word=0x0010):
             frame.reason = "settling"
             continue
         if current_k is None:
-            current_k = window_fields(word)[0]
+            opened = frame.opened if frame.opened is not None else time
+            current_k = window_fields(word_at(opened, word_edge, word))[0]
         members.append(frame)
         if len(members) == 1 << current_k:
             powers = [bin_power(*spectra[id(member)]) for member in members]
@@ -800,11 +814,13 @@ def run_engine(frames, observe_frame, registers=None, coefficients=None, events=
     observe_frame(j, applied, registers) returns the (256,) bin powers of frame j, where
     applied and registers are the coefficient set and the register values in force at the
     start of frame j (a frame in which the set changes is never accumulated).  events maps
-    a frame to a list of ("write", address, value), ("alarm", bits) or
-    ("update_write", address, value), the last being a packet write
-    that takes effect at the very edge of the engine's update in that frame.  In a frame
-    the accumulation of frame j-2 comes first, then packet writes, then alarms, then the
-    engine's reaction to a completed window, which an abandonment in that frame cancels.
+    a frame to a list of ("write", address, value), ("alarm", bits),
+    ("update_write", address, value) or ("update_alarm", bits).  An update write is a packet
+    write that takes effect at the very edge of the engine's update in that frame, and an
+    update alarm sets its ALARM bits at that edge or the next, so the update stands and the
+    next pair waits for the clear.  In a frame the accumulation of frame j-2 comes first, then
+    packet writes, then alarms, then the engine's reaction to a completed window, which an
+    abandonment in that frame cancels, and last the update alarms.
     events may also be a function (j, engine, window) that gives the list for frame j, with
     window the window that completes in frame j or None.
     """
@@ -840,6 +856,12 @@ def run_engine(frames, observe_frame, registers=None, coefficients=None, events=
         if engine.collisions and not stepped:
             raise ScheduleError("update collision in frame %d without an update" % j)
         engine.collisions = []
+        for event in frame_events:
+            if event[0] == "update_alarm":
+                updated = stepped and engine.pairs and engine.pairs[-1]["frame"] == j
+                if not updated or engine.phase != "plus":
+                    raise ScheduleError("update alarm in frame %d without an update" % j)
+                engine.raise_alarm(j, event[1])
 
         engine.trace.append({"frame": j, "applied_start": applied, "applied": engine.applied(),
                              "base": list(engine.base), "status": engine.status(), "alarm": engine.alarm,

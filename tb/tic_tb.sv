@@ -1161,6 +1161,7 @@ module tic_tb;
                     plan_reset(edge_count + 3, int'(record[15:0]));
                     wait_edge(reset_release + 2);
                 end
+                4'd6: write_at(edge_count + 1 + int'(record[47:32]), record[23:16], record[15:0]);
                 default: fail($sformatf("script record %0d has action %0d", i, record[63:60]));
             endcase
         end
@@ -1300,7 +1301,7 @@ module tic_tb;
                                 fail($sformatf("event %0d: the polled register never changed", i));
                             locate_count++;
                         end
-                        4'd6: begin
+                        4'd6, 4'd8: begin
                             // each poll brackets the update edge by two; the two parities leave one
                             update_offset = -1;
                             if (locate_count >= 2) begin
@@ -1310,10 +1311,16 @@ module tic_tb;
                             end
                             if (update_offset < 0)
                                 fail($sformatf("event %0d: the engine update edge was not located", i));
-                            else begin
+                            else if (record[95:92] == 4'd6) begin
                                 c = loop_first + 256 * int'(record[127:112]) + update_offset;
                                 $display("note: engine update located at offset %0d; packet write placed on edge %0d", update_offset, c);
                                 write_at(c - 2, record[87:80], record[79:64]);
+                            end else begin
+                                // the bit is set one edge after its sampling edge, so shift 0 sets it at the update edge plus one
+                                c = loop_first + 256 * int'(record[127:112]) + update_offset + int'($signed(record[79:72]));
+                                $display("note: alarm %h sampled at edge %0d, the update edge %0d", record[67:64], c,
+                                    loop_first + 256 * int'(record[127:112]) + update_offset);
+                                alarm_plan[c] = record[67:64];
                             end
                         end
                         4'd7: begin

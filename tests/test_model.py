@@ -265,6 +265,30 @@ def test_frame_schedule_with_continuous_observation():
     assert engine.classifications[0]["frame"] == length - 1
 
 
+def test_alarm_at_an_update_edge_keeps_the_update_and_pauses_the_next_pair():
+    def observe_frame(j, applied, registers):
+        power = np.zeros(256, np.int64)
+        power[40] = 10 ** 7
+        power[216] = (applied[0] - 1030) ** 2
+        return power
+
+    setup = [(model.WINDOW, 0x0010), (0x03, 0x0004), (model.LOOP_DELAY, 16), (0x20, 1023), (model.CONTROL, 1)]
+    update = model.run_engine(40, observe_frame, setup=setup).pairs[0]
+    assert update["after"] != update["before"]
+    j = update["frame"]
+    events = {j: [("update_alarm", 1)], j + 3: [("write", model.ALARM, 1)]}
+    engine = model.run_engine(40, observe_frame, setup=setup, events=events)
+    assert engine.trace[j]["base"][0] == update["after"]
+    assert engine.trace[j]["status"] & 0xFC == 0x18
+    assert engine.trace[j + 3]["status"] & 0xFC == 0x14
+    assert [record["index"] for record in engine.pairs[:2]] == [0, 1]
+    assert engine.pairs[1]["frame"] > j + 3
+    assert len(engine.classifications) == 1
+
+    with pytest.raises(model.ScheduleError):
+        model.run_engine(40, observe_frame, setup=setup, events={j - 1: [("update_alarm", 1)]})
+
+
 # frame rules
 
 def bus_frame(count, flag=True, chain=3):
@@ -306,6 +330,23 @@ def test_restart_discards_frames_within_the_loop_delay():
     assert [window.frames[0].start for window in windows] == [768, 1024]
     windows = model.power_stage(frames)
     assert [window.frames[0].start for window in windows] == [0, 256, 512, 768, 1024]
+
+
+def test_window_fields_written_between_restarts():
+    bus = []
+    for _ in range(8):
+        bus += bus_frame(256)
+    frames, _ = model.observe(bus, 3, latency=10)
+
+    # SETTLE 3 written while the settling frame comes in waits for the next restart
+    windows = model.power_stage(frames, [(300, 64, 0x0010)], window_writes=[(600, 0x0030)])
+    assert [window.frames[0].start for window in windows] == [768, 1024, 1280]
+
+    # K is taken when a window takes its first frame
+    windows = model.power_stage(frames, [(300, 64, 0x0010)], window_writes=[(600, 0x0011)])
+    assert [[frame.start for frame in window.frames] for window in windows] == [[768, 1024]]
+    windows = model.power_stage(frames, [(300, 64, 0x0010)], window_writes=[(1100, 0x0011)])
+    assert [[frame.start for frame in window.frames] for window in windows] == [[768], [1024, 1280]]
 
 
 # plant
