@@ -23,13 +23,19 @@ SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk flow/tic_func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl \
 	flow/scan_replace.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/check_flow.tcl
+CTS_INPUTS = flow/cts.mk flow/clock_common.tcl flow/clock_trunk.tcl flow/post_cts.tcl
+ROUTE_INPUTS = flow/route.mk
 
-.PHONY: synth floorplan global_place place ci function picture early check_floorplan timing clean_flow FORCE
+.PHONY: synth floorplan global_place place cts grt route final ci scan_shift reset_xsim clock_tree check_cells function picture early check_floorplan timing clean_flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 global_place: $(STAMPS)/global_place.done
 place: $(STAMPS)/place.done timing
+cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
 
 $(STAMPS)/synth.sum: FORCE
 	@mkdir -p $(STAMPS)
@@ -44,6 +50,16 @@ $(STAMPS)/floorplan.sum: FORCE
 $(STAMPS)/place.sum: FORCE
 	@mkdir -p $(STAMPS)
 	@cat $(PLACE_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/cts.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(CTS_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/route.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(ROUTE_INPUTS) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis, then the cell count by unit
@@ -69,6 +85,28 @@ $(STAMPS)/global_place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sum
 
 $(STAMPS)/place.done: $(STAMPS)/global_place.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# clock tree and repair
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sum
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+# global route with repair, then detailed route and fill cells
+$(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/route.sum
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# final report, netlist and GDS
+$(STAMPS)/final.done: $(STAMPS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 # worst paths at the slow corner and the placed cell count
@@ -100,8 +138,31 @@ function:
 
 ci: function
 	$(MAKE) place
+	$(MAKE) reset_xsim
 	$(MAKE) check_floorplan
 	$(MAKE) early
+
+# project checks on the netlists
+CHECKS = $(CURDIR)/build/checks
+
+scan_shift: $(STAMPS)/final.done
+	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v --out $(CHECKS)/scan_shift
+
+reset_xsim: $(STAMPS)/synth.done
+	$(PYTHON) scripts/reset_xsim.py --out $(CHECKS)/reset_rtl
+	$(PYTHON) scripts/reset_xsim.py --netlist $(RESULTS)/1_2_yosys.v --out $(CHECKS)/reset_synth
+
+# insertion delay and skew at SS, from the routed database and its parasitics
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+clock_tree:
+	$(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree \
+		TIC_CLOCK_ODB=$(CLOCK_ODB) TIC_CLOCK_SPEF=$(CLOCK_SPEF)
+
+# threshold flavour shares and utilization
+CELLS_ODB ?= $(RESULTS)/6_final.odb
+check_cells:
+	TIC_CELLS_ODB=$(CELLS_ODB) openroad -exit -no_init -no_splash -threads 2 scripts/check_cells.tcl
 
 clean_flow:
 	rm -rf $(FLOW_WORK)

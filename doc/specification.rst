@@ -347,9 +347,16 @@ Clock, reset and test
      - at most 80 ps over every sink
      - clock script
 
-``clk`` enters at the middle of the south edge. A trunk reaches the core centre, and a balanced tree fans out from there, with the
-SRAM clock pins on the register tree. The insertion delay is budgeted as 60 ps for the trunk, 40 ps for the gate level, 150 ps
-for three buffer levels and 50 ps for the leaves, 300 ps in all, which leaves 50 ps of margin to the 350 ps target.
+``clk`` enters at the middle of the south edge. A ``BUFx16f`` at the pin drives the trunk to the gate level, which holds the five
+clock gates and four free-branch buffers (``BUFx4``, close to an ``ICGx4`` in drive). The free registers are split by position
+into four groups of equal count, so that each of the nine branches holds 344 to 991 registers and is built below its gate-level
+cell by the tree builder alone, with ``BUFx8`` and ``BUFx12`` in clusters of up to 20 registers. Buffers in front of the faster
+branches then bring the median arrival of every branch to that of the slowest. The SRAM clock pins are taken off the net before
+the tree is built, and each SRAM then gets a ``BUFx8`` beside its pins, fed from the net above the nearest register leaf, so that
+it sees as many stages as the registers. Clock wires route on M5 to M7. The insertion delay is budgeted as 60 ps for the trunk,
+40 ps for the gate level, 150 ps for three buffer levels and 50 ps for the leaves, 300 ps in all, which leaves 50 ps of margin to
+the 350 ps target. Insertion and skew are measured at SS without the on-chip variation derates, over every register and SRAM
+clock pin, with gated, free and SRAM arrivals reported apart (``make clock_tree``).
 
 Clock gates (``ICGx4_ASAP7_75t_L``, behind ``tic_clock_gate``) sit at the first branch level. The FFT's advance enable is
 replicated to one gate for each branch. Registers under an enable of fewer than 32 bits use a data enable. The gates' test enable

@@ -24,3 +24,5 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 include $(TIC_ROOT)/flow/synth.mk
 include $(TIC_ROOT)/flow/floorplan.mk
 include $(TIC_ROOT)/flow/place.mk
+include $(TIC_ROOT)/flow/cts.mk
+include $(TIC_ROOT)/flow/route.mk
