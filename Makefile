@@ -25,8 +25,9 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/pins.tcl flow/macros.
 PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/check_flow.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_common.tcl flow/clock_trunk.tcl flow/post_cts.tcl
 ROUTE_INPUTS = flow/route.mk
+ECO_INPUTS = flow/eco.tcl
 
-.PHONY: synth floorplan global_place place cts grt route final ci scan_shift reset_xsim clock_tree check_cells function picture early check_floorplan timing clean_flow FORCE
+.PHONY: synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree check_cells views abutment function picture early check_floorplan timing clean_flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -35,6 +36,7 @@ place: $(STAMPS)/place.done timing
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 $(STAMPS)/synth.sum: FORCE
@@ -60,6 +62,11 @@ $(STAMPS)/cts.sum: FORCE
 $(STAMPS)/route.sum: FORCE
 	@mkdir -p $(STAMPS)
 	@cat $(ROUTE_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/eco.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(ECO_INPUTS) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis, then the cell count by unit
@@ -100,11 +107,18 @@ $(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/route.sum
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/grt.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	touch $@
+
+# the last timing misses, repaired on the routed database with its extracted parasitics
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sum
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	touch $@
 
 # final report, netlist and GDS
-$(STAMPS)/final.done: $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
@@ -163,6 +177,31 @@ clock_tree:
 CELLS_ODB ?= $(RESULTS)/6_final.odb
 check_cells:
 	TIC_CELLS_ODB=$(CELLS_ODB) openroad -exit -no_init -no_splash -threads 2 scripts/check_cells.tcl
+
+# The whole sign-off on the routed design, then the project's own checks. Every step runs
+# even when an earlier one fails, and the target fails if any did.
+signoff: $(STAMPS)/final.done
+	status=0; \
+	signoff run signoff/tic.toml -j 4 --out $(SIGNOFF_OUT)/tic || status=1; \
+	$(MAKE) scan_shift || status=1; \
+	$(MAKE) reset_xsim || status=1; \
+	$(MAKE) clock_tree || status=1; \
+	$(MAKE) check_cells || status=1; \
+	$(MAKE) abutment || status=1; \
+	exit $$status
+
+# hand-off timing views at SS, TT and FF, one session a corner, and the abstract
+VIEWS ?= $(CURDIR)/build/views
+views: $(STAMPS)/final.done
+	for corner in SS TT FF; do \
+		$(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/timing_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			TIC_VIEW_CORNER=$$corner TIC_VIEWS=$(VIEWS) TIC_VIEW_ODB=$(RESULTS)/6_final.odb \
+			TIC_VIEW_SPEF=$(RESULTS)/6_final.spef || exit 1; \
+	done
+
+# two instances side by side: pins across the joint, and its timing through the views and flat
+abutment: views
+	$(PYTHON) scripts/abutment.py --views $(VIEWS) --out $(CURDIR)/build/abutment
 
 clean_flow:
 	rm -rf $(FLOW_WORK)

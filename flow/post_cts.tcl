@@ -96,7 +96,7 @@ foreach root $roots {
         }
         incr pads
         insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
-            -buffer_name clk_pad -net_name clk_pad
+            -buffer_name clk_pad_buffer -net_name clk_pad
         estimate_parasitics -placement
         set step [expr {[branch_median $root] - $median}]
         if {$step < 1.0} {

@@ -55,6 +55,29 @@ proc drop_if_unread {net} {
     }
 }
 
+# Whether a register's output reaches an output port through buffers and inverters.
+proc drives_port {inst} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+                lappend nets [[$cell findITerm Y] getNet]
+            }
+        }
+    }
+    return 0
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
@@ -77,8 +100,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
 
+    # A chain must not end on a register that drives an output port, because its output
+    # would then also carry the long route to scan_out. The nearest other register ends it.
+    set order [concat $down $up]
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![drives_port [lindex $order $index 0]]} {
+            break
+        }
+    }
+    if {$index < 0} {
+        utl::error FLW 943 "chain $chain has only registers that drive ports"
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
     set previous [scan_input_net "scan_in\[$chain\]"]
-    foreach entry [concat $down $up] {
+    foreach entry $order {
         set inst [lindex $entry 0]
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
@@ -91,8 +127,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set sink [scan_output_sink "scan_out\[$chain\]"]
     set constant [$sink getNet]
     $sink disconnect
-    $sink connect $previous
     drop_if_unread $constant
+    if {[string match "*dbBTerm" $sink]} {
+        # The port buffer went with the tied-off output, so the chain gets a new one.
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+        set box [[lindex [$sink getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+        $sink connect $port_net
+        [$buffer findITerm Y] connect $port_net
+    } else {
+        $sink connect $previous
+    }
     lappend lengths [llength [concat $down $up]]
 }
 utl::info FLW 942 "stitched $count scan flops into $chains chains of [join $lengths {, }]"
