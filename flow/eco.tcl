@@ -65,6 +65,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written ahead of extraction, which drops the router's patch wires.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
 # timing after the new routes
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
@@ -72,6 +76,3 @@ read_routed_parasitics $spef
 puts "eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
