@@ -27,7 +27,7 @@ CTS_INPUTS = flow/cts.mk flow/clock_common.tcl flow/clock_trunk.tcl flow/post_ct
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl
 
-.PHONY: synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree check_cells views abutment function picture early check_floorplan timing clean_flow FORCE
+.PHONY: synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree check_cells views abutment function picture routed_picture early check_floorplan timing clean_flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -202,6 +202,11 @@ views: $(STAMPS)/final.done
 # two instances side by side: pins across the joint, and its timing through the views and flat
 abutment: views
 	$(PYTHON) scripts/abutment.py --views $(VIEWS) --out $(CURDIR)/build/abutment
+
+# the routed layout as the flow's final report draws it, made small
+ROUTED_PICTURE ?= $(FLOW_WORK)/routed.png
+routed_picture: $(STAMPS)/final.done
+	convert $(REPORTS)/final_routing.webp.png -resize 420x -colors 64 $(ROUTED_PICTURE)
 
 clean_flow:
 	rm -rf $(FLOW_WORK)

@@ -15,7 +15,13 @@ Each instance's ``instance_id`` is strapped to its chain number. Packets address
 receiver's chain select must use the same numbering.
 
 ``clk`` enters at the middle of the south edge, on M5. The views state the insertion delay from the ``clk`` pin to the registers
-at each corner, so that the chip's clock tree can balance the eight instances against the DAC clocks.
+at each corner, so that the chip's clock tree can balance the eight instances against the DAC clocks. From an ideal edge at the
+pin it is 200.0 to 261.5 ps at SS, 156.6 to 196.2 ps at TT and 130.5 to 162.7 ps at FF (``make views``, commit ``4a762f4``).
+
+The views read hold across an abutted joint up to 27 ps more optimistically than flat timing of two instances does, because the
+capture side's insertion delay sits inside their check arcs, where an on-chip variation derate applied at the chip does not
+reach it. Until they are corrected, the joint is better judged flat (``make abutment``), which gives 67.6 ps of hold slack at
+FF.
 
 Power
 -----
@@ -46,5 +52,6 @@ Scan
 ----
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Every flip-flop is an ``SDFH`` scan flip-flop with an inverted
-output, so each chain inverts. The shift clock is ``clk`` at up to 100 MHz with ``scan_en`` high; ``scan_en`` must be low in
+output, so a chain of an odd number of flip-flops inverts. Chain 0 holds 731 flip-flops and inverts, and chains 1 to 7 hold 732
+each and do not. ``scan_out`` carries the last flip-flop of each chain, so it has no defined value in functional operation. The shift clock is ``clk`` at up to 100 MHz with ``scan_en`` high; ``scan_en`` must be low in
 functional operation.

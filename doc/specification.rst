@@ -369,7 +369,8 @@ these are the only datapath registers with a reset.
 
 The modes are ``func`` and ``shift``. In ``func`` ``scan_en`` is held at 0 by case analysis. In ``shift`` it is free and timed at
 the shift period. Every flip-flop is an ``SDFH`` scan flip-flop in one of eight chains stitched by placement; ``SDFH`` has only an
-inverted output, so the chains invert. The scan ports stand in the RTL with ``scan_out`` tied low until the flow stitches the
+inverted output, so a chain of an odd length inverts. No chain ends on a register that drives an output port, because its
+output would also carry the route to ``scan_out``. The scan ports stand in the RTL with ``scan_out`` tied low until the flow stitches the
 chains.
 
 Memories

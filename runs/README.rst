@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one flow run that decided something. Figures at placement are at the SS corner with ideal clocks, scan flip-flops,
-the RTL clock gates, 5 % derates and 30 ps setup uncertainty (``flow/report_timing.tcl``). Hold, overflow and DRC are not
-measured before routing. SRAM timing rests on typical-only views, so every figure here is an estimate.
+the RTL clock gates, 5 % derates and 30 ps setup uncertainty (``flow/report_timing.tcl``). Figures at the clock tree are the
+flow's own, with ``scan_en`` free. Routed figures are those of ``signoff run signoff/tic.toml`` (worst over modes and corners).
+SRAM timing rests on typical-only views, so every figure here is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +37,57 @@ measured before routing. SRAM timing rests on typical-only views, so every figur
      - not run
      - core 107.73 x 152.55, 51,413 cells
      - `first-placement.rst`_
+   * - clock tree, one free branch, 15 ps hold margin
+     - clock tree
+     - not recorded
+     - not recorded
+     - repaired, 3,673 buffers
+     - not run
+     - not run
+     - 58,205 cells
+     - `clock-tree.rst`_
+   * - clock tree, four free branches, commit ``2d78d53``
+     - global route
+     - +0.002 (flow)
+     - 0.000
+     - +0.006 (flow)
+     - 0
+     - not run
+     - 1,683 hold buffers
+     - `clock-tree.rst`_
+   * - first route, commit ``2d78d53``
+     - GDS, sign-off FAIL
+     - +0.075
+     - 0.000
+     - -0.0077
+     - 0
+     - 0
+     - 55,193 cells
+     - `first-route.rst`_
+   * - ECO, commit ``878bc5c``
+     - GDS, sign-off FAIL
+     - +0.075
+     - 0.000
+     - +0.003
+     - 0
+     - 12,611 V1.M2.EN.2 and more (patches lost)
+     - 55,434 cells
+     - `signoff-pass.rst`_
+   * - ECO, commit ``4a762f4``
+     - GDS, SIGNOFF PASS
+     - +0.075
+     - 0.000
+     - +0.003
+     - 0
+     - 0
+     - 55,434 cells, 54.9 %
+     - `signoff-pass.rst`_
 
-The cell count by unit of the latest synthesis is in ``cell_count_synth.rst``, and ``placed.png`` shows the placement of the
-TAPS 5 run.
+The cell count by unit of the latest synthesis is in ``cell_count_synth.rst``, the mutant survivors are in ``mutants.rst``,
+``placed.png`` shows the placement of the TAPS 5 run, and ``routed.png`` the routed layout of commit ``4a762f4`` as the flow's
+final report draws it (``make routed_picture``).
 
 .. _first-placement.rst: first-placement.rst
+.. _clock-tree.rst: clock-tree.rst
+.. _first-route.rst: first-route.rst
+.. _signoff-pass.rst: signoff-pass.rst

@@ -7,43 +7,52 @@ receiver through a 256-point FFT. The chip places eight instances abutted west t
 table in [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-![Placement of tic, TAPS 5](runs/placed.png)
+![Routed layout of tic, commit 4a762f4](runs/routed.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| transmit throughput | 4 samples a cycle | 4.000 | `0cbf8c6`, bench `+test=workload` |
-| spectrum rate | one per 256 cycles | 256 cycles | `0cbf8c6`, bench `+test=workload` |
-| transmit latency | 8 cycles, every instance and TAPS | 8 in every run; 8 at TAPS 5, 9, 13 | `0cbf8c6`, bench; `tests/run_taps.sh` |
-| setup at SS, 1.0 GHz | WNS >= 0 after routing | WNS 0 at placement, ideal clocks (worst +104 ps) | `a5650a5`, `make place` |
-| hold at FF | met | not run | |
-| insertion delay, skew | <= 350 ps, <= 80 ps | not run | |
-| cells as placed | about 48,000 | 51,413 (TAPS 5) | `a5650a5`, `make place` |
-| outline | 1:1.4 at 54 % | die 112.05 x 156.87 um, 53.6 % after placement | `a5650a5`, `make place` |
-| SLVT share | <= 35 % of cells | 29.0 % at placement | `a5650a5`, `make place` |
-| static IR drop | <= 2 % a rail | not run | |
-| coverage | 90 % lines and branches | 97.5 % lines, 97.6 % branches | `0cbf8c6`, `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 | `0cbf8c6`, `signoff --only mutants` |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed | `4a762f4`, `signoff run signoff/tic.toml` |
+| transmit throughput | 4 samples a cycle | 4.000 | `4a762f4`, bench `+test=workload` |
+| spectrum rate | one per 256 cycles | 256 cycles | `4a762f4`, bench `+test=workload` |
+| transmit latency | 8 cycles, every instance and TAPS | 8 in every run; 8 at TAPS 5, 9, 13 | `4a762f4`, bench; `0cbf8c6`, `tests/run_taps.sh` |
+| setup at SS, 1.0 GHz | WNS >= 0 | +75.1 ps (func), +5.435 ns (shift) | `4a762f4`, sign-off |
+| hold at FF | >= 0 | +3.0 ps (both modes) | `4a762f4`, sign-off |
+| insertion delay at SS | <= 350 ps | 270.8 ps | `4a762f4`, `make clock_tree` |
+| skew | <= 80 ps | 55.0 ps (gated 227 to 271, free 216 to 256, SRAM 256 to 262 ps) | `4a762f4`, `make clock_tree` |
+| cells as placed | about 48,000 | 55,434 (51,413 before the tree and repair, TAPS 5) | `4a762f4`, sign-off |
+| outline | 1:1.4 at 54 % | die 112.05 x 156.87 um, 54.5 % routed (53.6 % placed) | `4a762f4`, `make check_cells` |
+| SLVT share | <= 35 % of cells | 26.9 % | `4a762f4`, `make check_cells` |
+| static IR drop | <= 2 % a rail | 1.82 % (estimate) | `4a762f4`, sign-off |
+| power at TT | | 58.2 mW (estimate) | `4a762f4`, sign-off |
+| scan shift | all eight chains | 8 chains pass (731, 7 x 732 flip-flops) | `4a762f4`, `make scan_shift` |
+| four-state reset | no output unknown after reset | pass on RTL and synthesized netlist | `4a762f4`, `make reset_xsim` |
+| abutment | pins on one track and layer, joint met at SS and FF | 52 of 52 pins match on M4; worst joint slack flat: setup +532.9 ps (SS), hold +67.6 ps (FF) | `4a762f4`, `make abutment` |
+| views against extracted timing | within 10 ps | setup within 13.9 ps; hold across the joint 27.0 ps more optimistic than flat at the worst path, 41.2 ps on one bit (SS) | `4a762f4`, `make abutment` |
+| coverage | 90 % lines and branches | 97.7 % lines, 97.7 % branches | `4a762f4`, sign-off |
+| mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 19 of 20 | `c6f700b`, sign-off |
 
 Figures that rest on the SRAMs' typical-only views (their timing, power and IR drop) are estimates.
 
 ## State
 
-Closed: the specification and review table, the reference model, the whole RTL at full size, the testbench (all ten runs pass
-in `signoff run --only lock,design,bench`), the constraints for `func` and `shift`, and the flow through placement with scan
-chains, met at SS with ideal clocks.
+Closed: the specification and review table, the reference model, the whole RTL at full size, the testbench with mutants
+answered, the constraints for `func` and `shift`, and the flow through placement, clock tree, routing, a post-route ECO stage
+and GDS. The whole sign-off passes on the routed design (`runs/signoff-pass.rst`), and so do the project's scan shift,
+four-state reset, clock tree, cell share and abutment checks.
 
-Open: the clock tree, routing, GDS and the whole sign-off run; the planned size (the placement holds 51,413 cells against
-48,000, mostly in the FFT); nine surviving mutants, which need better tests; the project's own scripts for scan shift, the
-four-state reset simulation, clock insertion and skew, SLVT share, abutment and the views against extracted timing. The design
-is not signed off.
+Open, and listed in `signoff/pending`: the planned size (55,434 cells as placed against about 48,000, mostly in the FFT; the
+locked limit of 96,000 misstates the requirement), and the Liberty views, which read hold across an abutted joint up to 27 ps
+more optimistic than flat timing of two instances, against the 10 ps that the views must match. Four mutants survive, for the
+reasons in `runs/mutants.rst`. `make signoff` has not yet been run from a clean checkout in one piece; its steps were run one by
+one on the same database.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed off. It also uses
-OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout, and Python 3
-with NumPy and pytest.
+OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout, ImageMagick
+(for the small layout picture), and Python 3 with NumPy and pytest.
 
 ## Use
 
@@ -51,7 +60,10 @@ with NumPy and pytest.
 | --- | --- |
 | `make ci` | the test command: model self-test, vectors up to date, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with its checks, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make function` | the first four of those alone |
-| `make synth`, `make floorplan`, `make place` | the flow stages, under `build/flow`, each rerun when its inputs' content changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages, under `build/flow`, each rerun when its inputs' content changes; `final` writes the GDS |
+| `make signoff` | the flow to GDS, the whole `signoff run`, then the project checks below |
+| `make scan_shift`, `make reset_xsim`, `make clock_tree`, `make check_cells` | scan shift through every chain of the final netlist, the four-state reset simulation, insertion delay and skew at SS, threshold shares and utilization |
+| `make views`, `make abutment` | Liberty views at SS, TT and FF with the abstract, and the abutment check of two instances |
 | `python3 model/gen_cases.py` | writes the test vectors under `tests/cases/` |
 | `tests/run_taps.sh` | the transmit path at TAPS 5, 9 and 13 |
 
