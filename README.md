@@ -48,6 +48,11 @@ more optimistic than flat timing of two instances, against the 10 ps that the vi
 reasons in `runs/mutants.rst`. `make signoff` has not yet been run from a clean checkout in one piece; its steps were run one by
 one on the same database.
 
+## RTL freeze
+
+The RTL is frozen as of commit `0cbf8c6`, the last change under `rtl/`, on which the passing sign-off of commit `4a762f4` rests.
+A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed off. It also uses
