@@ -45,8 +45,9 @@ four-state reset, clock tree, cell share and abutment checks.
 Open, and listed in `signoff/pending`: the planned size (55,434 cells as placed against about 48,000, mostly in the FFT; the
 locked limit of 96,000 misstates the requirement), and the Liberty views, which read hold across an abutted joint up to 27 ps
 more optimistic than flat timing of two instances, against the 10 ps that the views must match. Four mutants survive, for the
-reasons in `runs/mutants.rst`. `make signoff` has not yet been run from a clean checkout in one piece; its steps were run one by
-one on the same database.
+reasons in `runs/mutants.rst`. `make signoff` from a clean checkout of commit `d36e9ac` (with `NUM_CORES=7`) rebuilt the design to GDS in
+87 minutes, gave `SIGNOFF PASS` with the recorded figures matched, and all its project checks passed, with the same ECO and
+clock figures as the run above. The lock check was not applicable there, because that checkout had no locked limits beside it.
 
 ## RTL freeze
 
