@@ -97,3 +97,8 @@ max = 8.0
 figure = "tx_latency_spread"
 value = "bench_max_tx_latency_cycles - bench_min_tx_latency_cycles"
 max = 0.0
+
+# outline at 1:1.4 and 54 % starting utilization, from the frozen RTL's synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 17600.0
