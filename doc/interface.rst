@@ -314,16 +314,18 @@ Every write and read is acknowledged in the header.
      - 9:0 skew of lane ``p``, signed 1.9 of a sub-DAC period
 
 ``K`` values 5 to 7 act as 4, and ``SETTLE`` 0 acts as 1, but ``WINDOW`` reads back the fields as written. ``ALARM`` bit ``p``
-is set at edge ``e+1`` when ``dac_alarm[p]`` is sampled high at edge ``e``, and cleared by writing 1 to it. A set and a clearing write in the same cycle leave the bit set. ``STATUS.INDEX`` is
-the coefficient under test, numbered as in `Coefficient order`_. ``STATUS.ROUNDS`` counts completed rounds modulo 256.
-``STATUS.MAP_COPY`` is the image-map copy that the update engine uses. It resets to 0, and a classification writes copy
-``1 - MAP_COPY`` and then toggles it, so the first classification after reset writes copy 1. ``PAIR_ACTIVE`` is 1 while a pair
-runs and 0 during classification and while paused. ``PAUSED`` is 1 while ``ADAPT_ENABLE`` is 1 and an ``ALARM`` bit is set. ``INDEX`` is defined while ``PAIR_ACTIVE`` is 1.
+is set at edge ``e+1`` when ``dac_alarm[p]`` is sampled high at edge ``e``, and cleared by writing 1 to it. A set and a clearing
+write in the same cycle leave the bit set. With ``ADAPT_ENABLE`` at 1, ``STATUS.PAUSED`` is set and ``PAIR_ACTIVE`` cleared at
+edge ``e+2``. ``STATUS.INDEX`` is the coefficient under test, numbered as in `Coefficient order`_. ``STATUS.ROUNDS`` counts
+completed rounds modulo 256. ``STATUS.MAP_COPY`` is the image-map copy that the update engine uses. It resets to 0, and a
+classification writes copy ``1 - MAP_COPY`` and then toggles it, so the first classification after reset writes copy 1.
+``PAIR_ACTIVE`` is 1 while a pair runs and 0 during classification and while paused. ``PAUSED`` is 1 while ``ADAPT_ENABLE`` is 1
+and an ``ALARM`` bit is set. ``INDEX`` is defined while ``PAIR_ACTIVE`` is 1.
 
 The coefficient registers hold the base values. While a pair runs, the coefficient under test reaches the lanes perturbed, but
 its register reads the base value. A coefficient change takes effect at the edge at which the lanes' applied value changes:
-the write edge for a packet write, the update edge for the engine. ``WINDOWS`` counts every completed window, so the spectrum
-rate can be measured from two reads.
+the write edge for a packet write, and for the engine the edges that `Engine edges`_ lists. ``WINDOWS`` counts every completed
+window, so the spectrum rate can be measured from two reads.
 
 A write to ``MEMORY_ADDRESS`` reads one word. With ``MAP`` = 0 the address (0 to 127) selects a word of the completed spectrum
 bank, which holds the bins ``k`` and ``k+128`` for ``k`` equal to the address bit-reversed in 7 bits, ``k`` in bits 31:0 and
@@ -337,6 +339,31 @@ Coefficient order
 
 The update engine numbers the twelve coefficients as their registers: 0 to 3 ``GAIN0`` to ``GAIN3``, 4 to 7 ``OFFSET0`` to
 ``OFFSET3``, 8 to 11 ``SKEW0`` to ``SKEW3``.
+
+Engine edges
+~~~~~~~~~~~~
+
+The specification's chapter on adaptation gives the edges at which the update engine changes the applied coefficients and
+restarts its windows, counted from the edge ``e`` that samples an alarm or from a pair's update edge ``u``. They are seen at
+the ports as follows, with no packet write to a coefficient in between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Engine event (edge)
+     - Seen at the ports and in the registers
+   * - perturbation removed by an alarm (``e+3``)
+     - ``dac_data`` from output cycle ``e+9`` on, with the coefficient's register unchanged
+   * - update of a pair (``u``)
+     - ``dac_data`` from output cycle ``u+6`` on, and the register in reads whose data word is sampled at ``u+1`` or later
+   * - perturbation of the next pair (``u+5``)
+     - ``dac_data`` from output cycle ``u+11`` on
+   * - mean correction of coefficient ``i`` (``u+6+i``, after the twelfth pair)
+     - ``dac_data`` from output cycle ``u+12+i`` on, and the register in reads whose data word is sampled at ``u+7+i`` or later
+   * - restart of the next classification window (``u+18``)
+     - only frames whose first sample is sampled at edge ``u+18`` plus ``LOOP_DELAY`` or later can count, which shows in the
+       completed bank and in ``WINDOWS``
 
 Reset
 -----
@@ -394,12 +421,16 @@ Requests that meet
      - the packet's value is kept for that coefficient; the others take the correction
    * - ``K``, ``SETTLE``, ``DELTA``, ``SHIFT``, threshold or ``OBS_CENTRE`` written in mid-pair or mid-round
      - the engine works on copies taken at the start of each pair and each classification; the write takes effect at the next
+       pair or classification
    * - ``LOOP_DELAY`` written
-     - takes effect at the next coefficient change
+     - takes effect at the next restart, that is the next coefficient change or the next window that the engine starts
    * - alarm and clearing write on one ``ALARM`` bit
      - the bit stays set
-   * - alarm while a pair or a classification runs
-     - abandoned with the perturbation removed; resumed from its start once every ``ALARM`` bit is clear
+   * - alarm while a pair or a classification window runs
+     - abandoned with the perturbation removed, unless the pair's update edge comes first (see the specification's chapter on
+       adaptation); resumed from its start once every ``ALARM`` bit is clear
+   * - alarm while the classifier writes the map or during the mean correction
+     - the writing or the correction finishes, and the engine then pauses
    * - ``ADAPT_ENABLE`` cleared in mid-pair
      - abandoned with the perturbation removed; a new round starts with a classification when it is set again
    * - memory read by packet and engine or classifier on one SRAM

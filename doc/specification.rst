@@ -126,8 +126,8 @@ Lane ``p`` forms, in units of 2\ :sup:`-25`,
 
    y[n] = \mathrm{sat}_{16}\left(\left\lfloor \frac{v + 512}{1024} \right\rfloor\right)
 
-where ``sat16`` limits to -32768 and 32767. ``v`` fits 32 bits signed. The default ``TAPS`` is set after the first synthesis
-(see `Size`_).
+where ``sat16`` limits to -32768 and 32767. ``v`` fits 32 bits signed. ``TAPS`` is 5, the lowest accepted value, set after
+the first synthesis (see `Size`_).
 
 Frequency plan
 --------------
@@ -287,8 +287,9 @@ then ``E-``. The update is then
    c[i] \leftarrow \mathrm{lim}_i(c[i] - \mathrm{step})
 
 with ``SHIFT`` of the coefficient's type. The step is rounded toward zero, so noise that is symmetric about zero gives no drift.
-The perturbation is removed at the update edge and the next pair starts at the following edge. A pair ends at its update
-edge, so a packet write to another coefficient at that edge leaves the update standing.
+The perturbation is removed at the update edge ``u``, at which the new value takes effect, and the next pair applies its
+perturbation at edge ``u+5``. A pair ends at its update edge, so a packet write to another coefficient at that edge leaves
+the update standing.
 
 Mean correction
 ~~~~~~~~~~~~~~~
@@ -301,19 +302,35 @@ previous round, and subtracts
 residue. The four-phase mean of each type then stays within one LSB of its value at the first round, apart from packet writes
 and limiting. The residues are cleared by reset and when ``ADAPT_ENABLE`` is written.
 
+The corrected values take effect one coefficient an edge in the coefficient order, coefficient ``i`` at edge ``u+6+i``, where
+``u`` is the update edge of the twelfth pair. The classification window of the next round restarts at edge ``u+18``, one edge
+after the last corrected value, whether or not any value changed, and its loop delay counts from that edge. A packet write to
+a coefficient that commits during the correction moves the later values and the restart to later edges. An alarm or a
+cleared ``ADAPT_ENABLE`` during the mean correction takes effect after it, in place of that restart.
+
+Alarms
+~~~~~~
+
+Let ``e`` be the edge that samples a ``dac_alarm`` bit high. A pair whose update edge comes before edge ``e+3`` keeps its
+update, and the pair after it waits for the clear. Any other pair is abandoned: from edge ``e+3`` the lanes hold the base
+value, and no update is made. A classification window is abandoned in the same way, but a classification that has started to
+write the map finishes first. Once every ``ALARM`` bit is clear, an abandoned pair or classification window runs again from
+its start.
+
 Settling and loop delay
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A coefficient change reaches the observation only after the transmit latency, the DAC, the receiver and the bus, so the block
-takes the loop delay from ``LOOP_DELAY``. At every restart, a frame whose first sample is taken before the restart's edge plus
-``LOOP_DELAY`` cycles is never accumulated, and neither is any frame already inside the FFT or being accumulated. Only then are
-``SETTLE`` good frames discarded. The same holds for the classification window.
+takes the loop delay from ``LOOP_DELAY``. At every restart, a frame whose first sample is sampled at an edge before the
+restart's edge plus ``LOOP_DELAY`` is never accumulated, and neither is any frame already inside the FFT or being accumulated.
+Only then are ``SETTLE`` good frames discarded. The same holds for the classification window.
 
 With continuous observation (one sample a cycle, a frame every 256 cycles), the window whose last frame is ``F`` completes within
 64 cycles after the start of frame ``F+2``. The engine's sum (or the classification) then takes at most 176 cycles, and the next
 restart follows at once, so it falls within the first 240 cycles of frame ``F+2``. With ``LOOP_DELAY`` of at most 16 the first
 frame that can count after a restart in frame ``j`` is therefore frame ``j+1``, and a window of ``2^K`` frames with ``SETTLE``
-settling frames takes ``SETTLE + 2^K + 2`` frames from restart to restart. The reference model works at this frame level.
+settling frames takes ``SETTLE + 2^K + 2`` frames from restart to restart. The reference model works at this frame level and
+holds the edges of this chapter as constants.
 
 Limits
 ~~~~~~
@@ -501,34 +518,57 @@ M2, straps on M5 and M6, and top straps on M7 that are the block's power pins; t
 Size
 ----
 
+The first estimate, about 48,000 cells as placed, was corrected by the first synthesis of the frozen RTL at ``TAPS`` = 5, the
+lowest accepted value. The FFT came to 26,552 cells against the 16,000 estimated, mostly in its three twiddle multipliers and
+the registered delay lines of stages 3 to 8. Because ``TAPS`` cannot go lower, the count cannot come nearer 48,000 without
+cutting function, so the planned size is 55,500 cells as placed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 12 12 12 30
 
    * - Item
-     - Cells (plan)
+     - Estimate
+     - First result
+     - Plan
      - Basis
    * - ``tic_tx`` with ``tic_diff`` and four ``tic_lane``
      - 16,000
-     - 9 taps
+     - 12,427
+     - 12,500
+     - 5 taps (the estimate assumed 9)
    * - ``tic_fft``
      - 16,000
+     - 26,552
+     - 26,600
      - 
    * - ``tic_obs_port``, ``tic_packet_port``, ``tic_registers``
      - 4,300
+     - 5,205
+     - 5,200
      - 
    * - ``tic_power``, ``tic_classifier``, ``tic_update``
      - 7,000
+     - 9,423
+     - 9,400
      - 
-   * - ``tic_reset``, clock gates
+   * - ``tic_reset``, clock gates, SRAM wrappers, top level
      - 400
+     - 34
+     - 100
      - 
-   * - clock tree and repair
+   * - placement, clock tree and repair
      - 4,300
-     - 346 SRAM inputs, scan hold, tree, ports
+     - 1,793
+     - 1,700
+     - taps, tree, hold and port buffers, less the cells that placement removes
    * - total
      - 48,000
-     - 
+     - 55,434
+     - 55,500
+     - as placed
 
-``TAPS`` moves the count by about 1,000 cells a tap pair and is set after the first synthesis to bring the placed count nearest
-48,000. The counts of the first synthesis replace these estimates in the run records.
+The first result of each unit is the cell count of ``make synth`` at commit ``a5650a5`` on the frozen RTL, 53,641 cells in
+all. The last item is the difference between that count and the 55,434 cells of the block placed and routed for the sign-off
+run of commit ``4a762f4``. The differentiator costs about 2,100 cells a tap pair (run record First synthesis and placement,
+``TAPS`` 9 against 5). The cell limit of the sign-off configuration (96,000) is a ceiling for synthesis, not the planned size.

@@ -693,7 +693,7 @@ class LoopCase:
                     raise AssertionError("%s: update alarm in frame %d without an engine step" % (self.name, j))
                 self.fired[name] = j
                 self.events.append((j, 0, "update_alarm", bits, shift))
-                model_events.append(("update_alarm", bits))
+                model_events.append(("update_alarm", bits, shift))
         return model_events
 
     def run(self, collisions=(), update_alarms=()):
@@ -1110,8 +1110,27 @@ def collisions_case():
     return case
 
 
+def edges_case():
+    """Figures for the bench's checks of the engine's edges, which it measures on dac_data and in STATUS.
+
+    The bench observes constant frames, so bank word 0 holds the power of bin 0 alone.  The loop delay
+    is long enough that the first frame of a classification window starts after the frame in which
+    the round ends.
+    """
+    loop_delay = 192
+    levels = (600, 450, 300)
+    words = []
+    for level in levels:
+        frame = np.full(256, level, np.int64)
+        bi, bq = model.fft_bins(frame, frame)
+        words.append(model.bank_words(model.bin_power(bi[0], bq[0]))[0])
+    records = [model.ALARM_REMOVAL_EDGES, model.ALARM_STATUS_EDGES, model.MEAN_CORRECTION_EDGES,
+               model.CLASSIFY_RESTART_EDGES, loop_delay] + list(levels) + words + [model.NEXT_PAIR_EDGES]
+    write_hex("edges", "params.hex", records, 16)
+
+
 CASE_NAMES = ("transmit", "taps5", "taps9", "taps13", "fft", "frames", "workload", "classify", "adapt", "limits",
-              "collisions")
+              "collisions", "edges")
 
 
 def main():
@@ -1128,6 +1147,7 @@ def main():
     adapt_case()
     limits_case()
     collisions_case()
+    edges_case()
 
     total = 0
     for name in CASE_NAMES:

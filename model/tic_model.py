@@ -513,6 +513,32 @@ def power_stage(frames, restarts=(), window_word=0x0010, window_writes=()):
     return windows
 
 
+# update engine edges
+
+# counted from the edge that samples dac_alarm
+ALARM_BIT_EDGES = 1
+ALARM_STATUS_EDGES = 2
+ALARM_REMOVAL_EDGES = 3
+
+# counted from a pair's update edge, and for the round's end from the twelfth pair's
+NEXT_PAIR_EDGES = 5
+MEAN_CORRECTION_EDGES = 6
+CLASSIFY_RESTART_EDGES = 18
+
+
+def alarm_abandons(alarm_edge, update_edge):
+    """An alarm abandons the pair unless the pair's update edge comes before the removal edge."""
+    return update_edge >= alarm_edge + ALARM_REMOVAL_EDGES
+
+
+def mean_correction_edge(update_edge, index):
+    return update_edge + MEAN_CORRECTION_EDGES + index
+
+
+def classify_restart_edge(update_edge):
+    return update_edge + CLASSIFY_RESTART_EDGES
+
+
 # update engine at frame level
 
 class EngineSettings:
@@ -807,6 +833,10 @@ class Engine:
                                  "residues": list(self.residues), "base": list(self.base)})
 
 
+def alarm_shift(event):
+    return event[2] if len(event) > 2 else 0
+
+
 def run_engine(frames, observe_frame, registers=None, coefficients=None, events=None, setup=()):
     """Run the engine for `frames` frames of continuous observation.
 
@@ -815,12 +845,14 @@ def run_engine(frames, observe_frame, registers=None, coefficients=None, events=
     applied and registers are the coefficient set and the register values in force at the
     start of frame j (a frame in which the set changes is never accumulated).  events maps
     a frame to a list of ("write", address, value), ("alarm", bits),
-    ("update_write", address, value) or ("update_alarm", bits).  An update write is a packet
-    write that takes effect at the very edge of the engine's update in that frame, and an
-    update alarm sets its ALARM bits at that edge or the next, so the update stands and the
-    next pair waits for the clear.  In a frame the accumulation of frame j-2 comes first, then
-    packet writes, then alarms, then the engine's reaction to a completed window, which an
-    abandonment in that frame cancels, and last the update alarms.
+    ("update_write", address, value) or ("update_alarm", bits, shift).  An update write is a
+    packet write that takes effect at the very edge of the engine's update in that frame.  An
+    update alarm is sampled at the update edge plus shift (0 when left out).  Sampled two edges
+    before the update edge or later, it leaves the update standing and the next pair waits for
+    the clear, and sampled earlier it abandons the pair (see alarm_abandons).  In a frame the
+    accumulation of frame j-2 comes first, then packet writes, then alarms and the abandoning
+    update alarms, then the engine's reaction to a completed window, which an abandonment in
+    that frame cancels, and last the other update alarms.
     events may also be a function (j, engine, window) that gives the list for frame j, with
     window the window that completes in frame j or None.
     """
@@ -847,6 +879,11 @@ def run_engine(frames, observe_frame, registers=None, coefficients=None, events=
         for event in frame_events:
             if event[0] == "alarm":
                 abandoned |= engine.raise_alarm(j, event[1])
+        for event in frame_events:
+            if event[0] == "update_alarm" and alarm_abandons(alarm_shift(event), 0):
+                if window is None or not engine.running() or engine.free_running or engine.phase != "minus":
+                    raise ScheduleError("update alarm in frame %d without an update" % j)
+                abandoned |= engine.raise_alarm(j, event[1])
         engine.collisions = [event for event in frame_events if event[0] == "update_write"]
 
         stepped = False
@@ -857,7 +894,7 @@ def run_engine(frames, observe_frame, registers=None, coefficients=None, events=
             raise ScheduleError("update collision in frame %d without an update" % j)
         engine.collisions = []
         for event in frame_events:
-            if event[0] == "update_alarm":
+            if event[0] == "update_alarm" and not alarm_abandons(alarm_shift(event), 0):
                 updated = stepped and engine.pairs and engine.pairs[-1]["frame"] == j
                 if not updated or engine.phase != "plus":
                     raise ScheduleError("update alarm in frame %d without an update" % j)

@@ -5,6 +5,13 @@ The mutants check of ``signoff run signoff/tic.toml --only lock,design,bench,mut
 27 of 30 mutants killed over all modules (90 %) and 19 of 20 in control logic (95 %). Before the directed cases it killed 26 of
 30 and 15 of 20. The bench's ten runs simulate for 1.3 s in all.
 
+The specification then fixed the engine's edges at an alarm and at the end of a round (chapter Adaptation, sections Pairs,
+Mean correction and Alarms), and the run ``collisions`` gained a second part that checks them at the ports, described below.
+``signoff run signoff/tic.toml --only lock,design,bench,mutants,coverage -j 4`` on commit ``0323fb6`` with that part added
+passes with 27 of 30 mutants killed over all modules (90 %) and 20 of 20 in control logic (100 %), one more proved equivalent
+in each draw. Mutant 99 is now killed. Lines and branches are covered to 97.7 % each, and the ten runs simulate for 1.6 s in
+all, of which ``collisions`` takes 113,163 cycles.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 44 12 36
@@ -47,12 +54,35 @@ The mutants check of ``signoff run signoff/tic.toml --only lock,design,bench,mut
      - adds reads whose data no consumer uses, and never writes
    * - 99
      - the pause test at a round's end inverted
-     - survives
-     - moves the classification restart after the mean correction by one cycle, an edge that the specification leaves free
+     - killed
+     - ``collisions``: the first frame of the second round's classification window is placed on the restart edge plus
+       ``LOOP_DELAY``, and the restart one edge late makes the next frame form the window
 
 Survivors 0, 9 and 15 cannot change any output, by the reasoning above; it was not proved formally. A stress run of 48 frames
-with 30 random gaps each left mutant 9 alive. Survivor 99 would need the specification to fix the edge at which
-classification restarts after a round.
+with 30 random gaps each left mutant 9 alive.
+
+Engine edges
+------------
+
+The second part of ``collisions`` resets the block, sends a cycle of four fixed samples on every cycle, so that ``dac_data``
+is constant until an applied coefficient changes, and takes the edge of every change from the first output cycle that shows
+it, six cycles after the edge. The observation is constant frames whose level follows the lanes' mean departure from the
+samples, so the offset pairs take steps and the mean correction moves the offsets. It checks these edges exactly:
+
+- an alarm sampled at edge ``e`` in mid-window: ``STATUS`` read with the data word at ``e+2`` still running and at ``e+3``
+  paused, the perturbation gone from edge ``e+3``;
+- an alarm sampled three edges before the update edge abandons the pair, which runs again on the same lane after the clear,
+  and one sampled two edges before it leaves the update at its edge and lets the next pair follow the clear;
+- every next pair's perturbation five edges after the previous update edge;
+- the offsets' mean correction at ``u+10`` to ``u+13`` in two rounds, with the residue carried between them;
+- the classification restart at ``u+18``: a frame placed at ``u+18`` plus ``LOOP_DELAY`` less one does not count at the end
+  of the first round, and one placed at ``u+18`` plus ``LOOP_DELAY`` counts at the end of the second, each shown by bank
+  word 0 of the classification window.
+
+The update edge that the alarm near the update is placed against is predicted from the first complete pair's span from its
+minus perturbation to its update, which holds because the frames run at a fixed pace and no packet reads the memories
+meanwhile. The gain and skew pairs see no image bin in a constant frame, so their steps and mean corrections are zero and the
+edges of those corrections are not shown at the ports by this case.
 
 The kills of 93 and 102 depend on the present pipeline timing (the FFT delay and the cycle at which the engine's sum starts).
 Should that timing change, the cases still check the specified outcome but may no longer kill these mutants.

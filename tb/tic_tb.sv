@@ -29,6 +29,10 @@ module tic_tb;
     localparam int TX_RANDOM = 1;
     localparam int TX_FILE = 2;
     localparam int TX_LOOP = 3;
+    localparam int TX_PATTERN = 4;
+
+    // one cycle repeated: every lane moves with each coefficient of its phase, skew included
+    localparam logic [63:0] EDGE_PATTERN = {16'hE890, 16'hD120, 16'h1770, 16'h2EE0};
 
     // run selection
     real period_ns = 1.0;
@@ -280,6 +284,10 @@ module tic_tb;
                     up_data = tx_frame[frame_index(c) + 1];
                 end
             end
+            TX_PATTERN: begin
+                up_valid = 1'b1;
+                up_data = EDGE_PATTERN;
+            end
             default: ;
         endcase
         if (c == tx_force_valid)
@@ -338,6 +346,12 @@ module tic_tb;
     int dac_valid_count = 0;
     int dac_count_first = 0;
     int dac_count_last = -1;
+
+    // edges at which the applied coefficients changed, as dac_data shows them
+    bit dac_tracking = 0;
+    logic [63:0] dac_last = 64'h0;
+    int change_edge [$];
+    logic [63:0] change_word [$];
 
     function automatic longint stream_sample(int c, int lane);
         int cycle;
@@ -512,6 +526,8 @@ module tic_tb;
                     end else if (tx_mode == TX_LOOP) begin
                         known = c >= loop_check_first && c <= loop_check_last;
                         want = tx_frame_out[frame_index(c) + 1];
+                    end else if (tx_mode == TX_PATTERN) begin
+                        known = 0;
                     end else begin
                         known = 1;
                         want = tx_reference[c & (RING - 1)];
@@ -533,6 +549,13 @@ module tic_tb;
             end
             if (dac_valid === 1'b1 && e >= dac_count_first && e <= dac_count_last)
                 dac_valid_count++;
+
+            // output cycle e shows the coefficients applied from edge e-6 on
+            if (dac_tracking && dac_data !== dac_last) begin
+                change_edge.push_back(e - 6);
+                change_word.push_back(dac_data);
+            end
+            dac_last = dac_data;
         end
 
         if (e > max_edges) begin
@@ -1338,6 +1361,272 @@ module tic_tb;
         obs_quiet();
     endtask
 
+    // runs: edges of the engine at an alarm and at the end of a round, seen on dac_data and in STATUS
+    logic [63:0] edge_params [0:15];
+    bit edge_observing = 0;
+    int edge_target = -1;
+    int edge_levels [$];
+    logic [63:0] tracked_word = 64'h0;
+    int last_update_edge = -1;
+
+    function automatic int lane_value(logic [63:0] word, int lane);
+        return int'($signed(word[16 * lane +: 16]));
+    endfunction
+
+    // the lane that changed, or 4 for several
+    function automatic int changed_lane(logic [63:0] prior, logic [63:0] latest);
+        int lane;
+        lane = -1;
+        for (int p = 0; p < 4; p++)
+            if (prior[16 * p +: 16] !== latest[16 * p +: 16])
+                lane = (lane < 0) ? p : 4;
+        return lane;
+    endfunction
+
+    // The observed level follows the lanes' mean departure from the pattern, so an offset pair sees its own
+    // perturbation in bin 0 and takes a step. Gain and skew pairs find no image bin in a constant frame.
+    function automatic int plant_level();
+        int sum;
+        sum = 0;
+        for (int p = 0; p < 4; p++)
+            sum = sum + lane_value(dac_last, p) - lane_value(EDGE_PATTERN, p);
+        return 500 + sum / 4;
+    endfunction
+
+    task automatic edge_frames();
+        int next;
+        int level;
+        next = edge_count + 4;
+        while (edge_observing) begin
+            if (edge_target >= 0) begin
+                if (edge_target < next)
+                    fail($sformatf("no frame can start at edge %0d, the earliest is %0d", edge_target, next));
+                next = edge_target;
+                edge_target = -1;
+            end
+            wait_edge(next - 1);
+            level = (edge_levels.size() > 0) ? edge_levels.pop_front() : plant_level();
+            for (int s = 0; s < 256; s++)
+                drive_obs(s == 0, instance_id, 1'b1, dc_sample(level));
+            obs_quiet();
+            next = next + 256;
+        end
+    endtask
+
+    task automatic next_change(output int at, output int lane, output logic [63:0] prior);
+        int deadline;
+        deadline = edge_count + 20000;
+        while (change_edge.size() == 0 && edge_count < deadline)
+            @(negedge clk);
+        prior = tracked_word;
+        if (change_edge.size() == 0) begin
+            fail("no coefficient change reached dac_data");
+            at = -1;
+            lane = -1;
+            return;
+        end
+        at = change_edge.pop_front();
+        tracked_word = change_word.pop_front();
+        lane = changed_lane(prior, tracked_word);
+    endtask
+
+    // plus and minus perturbations of one pair, then its update edge, with the lane's change over the pair
+    task automatic follow_pair(int index, bit plus_seen, logic [63:0] base, output int minus_edge, output int update_edge,
+                               output int change);
+        int at;
+        int lane;
+        logic [63:0] prior;
+        if (!plus_seen) begin
+            next_change(at, lane, base);
+            expect_value($sformatf("lane of pair %0d, plus", index), 64'(lane), 64'(index % 4));
+            if (last_update_edge >= 0)
+                expect_value($sformatf("edges from an update to pair %0d's plus perturbation", index),
+                    64'(at - last_update_edge), edge_params[12]);
+        end
+        next_change(minus_edge, lane, prior);
+        expect_value($sformatf("lane of pair %0d, minus", index), 64'(lane), 64'(index % 4));
+        next_change(update_edge, lane, prior);
+        expect_value($sformatf("lane of pair %0d, update", index), 64'(lane), 64'(index % 4));
+        change = lane_value(tracked_word, index % 4) - lane_value(base, index % 4);
+        if (index < 4 || index >= 8)
+            expect_value($sformatf("change made by pair %0d, which sees no image energy", index), 64'(change), 64'd0);
+        last_update_edge = update_edge;
+    endtask
+
+    // The mean correction moves the offsets only, and the next classification window starts with the frame placed
+    // at the restart edge plus LOOP_DELAY plus shift. At shift 0 that frame settles and the next forms the window.
+    task automatic follow_round_end(int update_edge, int shift, int offset_sum, inout int residue);
+        int total;
+        int correction;
+        int at;
+        int lane;
+        int c;
+        logic [63:0] prior;
+        logic [63:0] word;
+        last_update_edge = -1;
+        total = offset_sum + residue;
+        correction = (total >= 0) ? total / 4 : -((3 - total) / 4);
+        residue = total - 4 * correction;
+        edge_levels = {int'(edge_params[6]), int'(edge_params[7]), int'(edge_params[8])};
+        edge_target = update_edge + int'(edge_params[4]) + int'(edge_params[5]) + shift;
+        $display("note: round ends at update edge %0d, offset correction %0d, classification frame at edge %0d",
+            update_edge, correction, edge_target);
+        expect_value("offset correction of the round is not zero", 64'(correction != 0), 64'd1);
+        for (int p = 0; p < 4 && correction != 0; p++) begin
+            next_change(at, lane, prior);
+            expect_value($sformatf("edge of the mean correction of OFFSET%0d", p), 64'(at - update_edge),
+                64'(int'(edge_params[3]) + 4 + p));
+            expect_value("lane of the mean correction", 64'(lane), 64'(p));
+            expect_value("mean correction", 64'(lane_value(tracked_word, p) - lane_value(prior, p)), 64'(-correction));
+        end
+        wait_edge(update_edge + int'(edge_params[4]) + int'(edge_params[5]) + shift + 5 * 256 + 100);
+        c = edge_count + 3;
+        memory_plan(c, 9'h000);
+        wait_edge(c + 17);
+        word = memory_result(c);
+        expect_value($sformatf("classification window with its first frame at shift %0d", shift), word,
+            (shift >= 0) ? edge_params[10] : edge_params[11]);
+    endtask
+
+    task automatic run_edges();
+        int loop_delay;
+        int at;
+        int lane;
+        int e;
+        int minus_edge;
+        int update_edge;
+        int pair_span;
+        int change;
+        int offset_sum;
+        int residue;
+        logic [63:0] base;
+        logic [63:0] prior;
+        logic [15:0] value;
+
+        edge_params[0] = '1;
+        $readmemh("tests/cases/edges/params.hex", edge_params);
+        if (record_count("edges/params.hex", 128'(edge_params[0]), 15) != 12)
+            fail("edges/params.hex must hold 12 records");
+        if (failures > 0 || alarm_latency < 0)
+            return;
+        loop_delay = int'(edge_params[5]);
+
+        // fresh start, with the reference model's transmit checks from the reset on
+        obs_quiet();
+        plan_reset(edge_count + 3, 4);
+        wait_edge(reset_first + 2);
+        tx_mode = TX_RANDOM;
+        wait_edge(reset_release + 2);
+        max_edges = edge_count + 110000;
+        write_register(WINDOW, 16'h0010);
+        write_register(STEP_GAIN, 16'h1408);
+        write_register(STEP_OFFSET, 16'h0B10);
+        write_register(STEP_SKEW, 16'h1404);
+        write_register(LOOP_DELAY, 16'(loop_delay));
+        tx_mode = TX_PATTERN;
+        idle(30);
+        tracked_word = dac_last;
+        change_edge.delete();
+        change_word.delete();
+        dac_tracking = 1;
+
+        edge_observing = 1;
+        fork
+            edge_frames();
+            begin
+                idle(600);
+                write_register(CONTROL, 16'h0001);
+
+                // an alarm in mid-window: STATUS changes at edge e+2 and the perturbation leaves at edge e+3
+                next_change(at, lane, base);
+                expect_value("lane of pair 0, plus", 64'(lane), 64'd0);
+                e = at + 300;
+                alarm_plan[e] = 4'h2;
+                read_plan(e + int'(edge_params[2]), STATUS);
+                next_change(at, lane, prior);
+                expect_value("edges from an alarm to the removal of the perturbation", 64'(at - e), edge_params[1]);
+                expect_value("lanes after the removal", tracked_word, base);
+                expect_value("STATUS read at the alarm's status edge", read_result(e + int'(edge_params[2])) & 16'h000C,
+                    16'h0004);
+                idle(20);
+                write_register(ALARM, 16'h000F);
+
+                // the pair again from its start, and STATUS read one edge later
+                next_change(at, lane, prior);
+                expect_value("lane of pair 0 after the clear", 64'(lane), 64'd0);
+                e = at + 300;
+                alarm_plan[e] = 4'h4;
+                read_plan(e + int'(edge_params[2]) + 1, STATUS);
+                next_change(at, lane, prior);
+                expect_value("edges from an alarm to the removal of the perturbation", 64'(at - e), edge_params[1]);
+                expect_value("STATUS read one edge after the alarm's status edge",
+                    read_result(e + int'(edge_params[2]) + 1) & 16'h000C, 16'h0008);
+                idle(20);
+                write_register(ALARM, 16'h000F);
+
+                // pair 0 in full gives the span from the minus perturbation to the update edge
+                last_update_edge = -1;
+                follow_pair(0, 1'b0, base, minus_edge, update_edge, change);
+                pair_span = update_edge - minus_edge;
+                $display("note: update edge %0d edges after the minus perturbation", pair_span);
+
+                // an alarm sampled three edges prior the update edge abandons the pair
+                next_change(at, lane, base);
+                expect_value("lane of pair 1, plus", 64'(lane), 64'd1);
+                next_change(minus_edge, lane, prior);
+                e = minus_edge + pair_span - int'(edge_params[1]);
+                alarm_plan[e] = 4'h1;
+                next_change(at, lane, prior);
+                expect_value("edge at which an alarm prior the update edge removes the perturbation", 64'(at - e),
+                    edge_params[1]);
+                idle(20);
+                write_register(ALARM, 16'h000F);
+                next_change(at, lane, base);
+                expect_value("lane after an abandoned pair", 64'(lane), 64'd1);
+                read_register(STATUS, value);
+                expect_value("STATUS after an abandoned pair", value & 16'h00FC, 16'h0014);
+
+                // one edge later the update stands and the next pair follows the clear
+                next_change(minus_edge, lane, prior);
+                e = minus_edge + pair_span - int'(edge_params[1]) + 1;
+                alarm_plan[e] = 4'h1;
+                next_change(at, lane, prior);
+                expect_value("update edge with an alarm sampled two edges prior it", 64'(at), 64'(minus_edge + pair_span));
+                idle(20);
+                write_register(ALARM, 16'h000F);
+                next_change(at, lane, base);
+                expect_value("lane after an update that an alarm followed", 64'(lane), 64'd2);
+                read_register(STATUS, value);
+                expect_value("STATUS after an update that an alarm followed", value & 16'h00FC, 16'h0024);
+
+                // the rest of the round, then its end with the first frame one edge early
+                offset_sum = 0;
+                residue = 0;
+                follow_pair(2, 1'b1, base, minus_edge, update_edge, change);
+                for (int i = 3; i < 12; i++) begin
+                    follow_pair(i, 1'b0, base, minus_edge, update_edge, change);
+                    if (i >= 4 && i < 8)
+                        offset_sum = offset_sum + change;
+                end
+                follow_round_end(update_edge, -1, offset_sum, residue);
+
+                // a second round, whose end places the first frame on the edge
+                offset_sum = 0;
+                for (int i = 0; i < 12; i++) begin
+                    follow_pair(i, 1'b0, base, minus_edge, update_edge, change);
+                    if (i >= 4 && i < 8)
+                        offset_sum = offset_sum + change;
+                end
+                follow_round_end(update_edge, 0, offset_sum, residue);
+                read_register(STATUS, value);
+                expect_value("rounds", value & 16'hFF00, 16'h0200);
+                edge_observing = 0;
+            end
+        join
+        dac_tracking = 0;
+        idle(12);
+    endtask
+
     // main
     initial begin
         int latency;
@@ -1370,8 +1659,12 @@ module tic_tb;
                 max_edges = 120000;
                 min_checks = 500;
             end
-            "workload", "classify", "adapt", "collisions": begin
+            "workload", "classify", "adapt": begin
                 max_edges = 120000;
+                min_checks = 500;
+            end
+            "collisions": begin
+                max_edges = 200000;
                 min_checks = 500;
             end
             default: begin
@@ -1394,6 +1687,10 @@ module tic_tb;
             "reset": run_reset();
             "transmit": run_transmit();
             "fft", "frames": run_script();
+            "collisions": begin
+                run_loop();
+                run_edges();
+            end
             default: run_loop();
         endcase
 

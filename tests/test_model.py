@@ -288,6 +288,42 @@ def test_alarm_at_an_update_edge_keeps_the_update_and_pauses_the_next_pair():
     with pytest.raises(model.ScheduleError):
         model.run_engine(40, observe_frame, setup=setup, events={j - 1: [("update_alarm", 1)]})
 
+    # sampled two edges before the update edge the update stands, three edges before it the pair is abandoned
+    events = {j: [("update_alarm", 1, -2)], j + 3: [("write", model.ALARM, 1)]}
+    engine = model.run_engine(40, observe_frame, setup=setup, events=events)
+    assert engine.trace[j]["base"][0] == update["after"]
+    events = {j: [("update_alarm", 1, -3)], j + 3: [("write", model.ALARM, 1)]}
+    engine = model.run_engine(40, observe_frame, setup=setup, events=events)
+    assert engine.trace[j]["base"][0] == update["before"]
+    assert engine.trace[j]["applied"][0] == update["before"]
+    assert engine.trace[j]["status"] & 0xFC == 0x08
+    assert engine.pairs[0]["index"] == 0 and engine.pairs[0]["frame"] > j + 3
+
+
+def test_alarm_edges():
+    assert model.ALARM_BIT_EDGES < model.ALARM_STATUS_EDGES < model.ALARM_REMOVAL_EDGES
+    assert not model.alarm_abandons(100, 102)
+    assert model.alarm_abandons(100, 103)
+    assert model.alarm_abandons(100, 4000)
+
+
+def test_classification_restarts_after_the_last_corrected_value():
+    update = 1000
+    edges = [model.mean_correction_edge(update, i) for i in range(model.COEFFICIENTS)]
+    restart = model.classify_restart_edge(update)
+    assert edges == list(range(update + 6, update + 18))
+    assert restart == edges[-1] + 1
+
+    # with SETTLE 1 the first frame that can count settles, and the next forms the window
+    loop_delay = 64
+    for shift, window_frame in ((0, 1), (-1, 2)):
+        bus = [(0, 0, 0, 0, 0)] * (restart + loop_delay + shift)
+        for _ in range(5):
+            bus += bus_frame(256)
+        frames, _ = model.observe(bus, 3, latency=10)
+        windows = model.power_stage(frames, [(restart, loop_delay, 0x0010)])
+        assert windows[0].frames[0].start == restart + loop_delay + shift + 256 * window_frame
+
 
 # frame rules
 
