@@ -27,7 +27,7 @@ CTS_INPUTS = flow/cts.mk flow/clock_common.tcl flow/clock_trunk.tcl flow/post_ct
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl
 
-.PHONY: synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree check_cells views abutment function picture routed_picture early check_floorplan timing clean_flow FORCE
+.PHONY: synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree check_cells hold_classes views compare_views compare_views_fault commit_views abutment handoff function picture routed_picture early check_floorplan timing clean_flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -178,30 +178,81 @@ CELLS_ODB ?= $(RESULTS)/6_final.odb
 check_cells:
 	TIC_CELLS_ODB=$(CELLS_ODB) openroad -exit -no_init -no_splash -threads 2 scripts/check_cells.tcl
 
+# hold buffers by what they drive, and the endpoints under the ECO's aim at FF, in each mode
+HOLD_ODB ?= $(RESULTS)/6_final.odb
+HOLD_SPEF ?= $(RESULTS)/6_final.spef
+hold_classes:
+	for mode in func shift; do \
+		$(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes_$$mode \
+			TIC_HOLD_ODB=$(HOLD_ODB) TIC_HOLD_SPEF=$(HOLD_SPEF) TIC_HOLD_MODE=$$mode TIC_HOLD_CORNER=FF \
+			TIC_HOLD_MARGIN=8 || exit 1; \
+	done
+
 # The whole sign-off on the routed design, then the project's own checks. Every step runs
 # even when an earlier one fails, and the target fails if any did.
+# The views come first, because the sign-off holds the committed ones equal to them.
 signoff: $(STAMPS)/final.done
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/tic.toml -j 4 --out $(SIGNOFF_OUT)/tic || status=1; \
+	$(MAKE) compare_views || status=1; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) reset_xsim || status=1; \
 	$(MAKE) clock_tree || status=1; \
 	$(MAKE) check_cells || status=1; \
+	$(MAKE) hold_classes || status=1; \
 	$(MAKE) abutment || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# hand-off timing views at SS, TT and FF, one session a corner, and the abstract
+# hand-off timing views at SS, TT and FF, one session a corner, side by side, and the abstract
 VIEWS ?= $(CURDIR)/build/views
-views: $(STAMPS)/final.done
-	for corner in SS TT FF; do \
+views: $(STAMPS)/views.done
+
+$(STAMPS)/views.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@cat scripts/timing_views.tcl | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/views.done: $(STAMPS)/final.done $(STAMPS)/views.sum
+	rm -f $@
+	mkdir -p $(VIEWS)
+	pids=; for corner in SS TT FF; do \
 		$(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/timing_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			TIC_VIEW_CORNER=$$corner TIC_VIEWS=$(VIEWS) TIC_VIEW_ODB=$(RESULTS)/6_final.odb \
-			TIC_VIEW_SPEF=$(RESULTS)/6_final.spef || exit 1; \
-	done
+			TIC_VIEW_SPEF=$(RESULTS)/6_final.spef > $(FLOW_WORK)/views_$$corner.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 3 $(FLOW_WORK)/views_*.log; test $$status = 0
+	touch $@
+
+# the views as committed under views/, from the last build
+commit_views: views
+	cp $(VIEWS)/tic_SS.lib $(VIEWS)/tic_TT.lib $(VIEWS)/tic_FF.lib $(VIEWS)/tic.lef views/
+
+# every port arc of the views against flat timing of the routed block, within 10 ps
+compare_views: views
+	$(PYTHON) scripts/compare_views.py --views $(VIEWS) --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+		--out $(CURDIR)/build/compare_views
+
+# the same comparison on an SS view with one hold arc moved by 11 ps, which it must fail on that arc
+compare_views_fault: views
+	! $(PYTHON) scripts/compare_views.py --views $(VIEWS) --odb $(RESULTS)/6_final.odb --corners SS \
+		--fault tests/cases/views/moved_arc.txt --out $(CURDIR)/build/compare_views_fault \
+		> $(CURDIR)/build/compare_views_fault.log
+	grep -q '^  SS .* west_pkt_data\[3\] rise hold: ' $(CURDIR)/build/compare_views_fault.log
 
 # two instances side by side: pins across the joint, and its timing through the views and flat
 abutment: views
 	$(PYTHON) scripts/abutment.py --views $(VIEWS) --out $(CURDIR)/build/abutment
+
+# hand-off set: files, constraints written by the timer, pin order and checksums. It fails on a
+# missing file or one older than the design, and runs no stage of the flow: run make views first.
+HANDOFF ?= $(CURDIR)/build/handoff
+handoff: $(foreach stage,synth floorplan place cts route eco,$(STAMPS)/$(stage).sum)
+	$(PYTHON) scripts/handoff.py --results $(RESULTS) --stamps $(STAMPS) --views $(VIEWS) --out $(HANDOFF) \
+		--work $(CURDIR)/build/handoff_work --flow-home $(FLOW_HOME) --threads 2
 
 # the routed layout as the flow's final report draws it, made small
 ROUTED_PICTURE ?= $(FLOW_WORK)/routed.png

@@ -1,57 +1,255 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``tic`` eight times in a row above the DACs and times it through its views.
+``tic`` is a hard macro of 112.05 x 156.87 um. The chip places eight instances in a row above the DACs, one for each transmit
+chain, abutted west to east, and times them through their views and abstract alone. The figures in these notes come from the
+routed database of commit ``4a762f4``, and each names the run that produced it.
+
+Hand-off set
+------------
+
+``make handoff`` collects the set in ``build/handoff`` from the routed database and the views. It leaves no set behind if a file
+is missing, if a flow stage has not run since its inputs last changed, if a file is older than the routed database, or if
+``rtl/`` or ``flow/`` holds uncommitted changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``tic.gds``
+     - layout, top cell ``tic``
+   * - ``tic.lef``
+     - abstract with the outline, the pins, the supply straps and the obstructions
+   * - ``tic_SS.lib``, ``tic_TT.lib``, ``tic_FF.lib``
+     - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``tic.v``
+     - routed netlist
+   * - ``tic.spef``
+     - parasitics extracted from the routed database
+   * - ``tic_func.sdc``, ``tic_shift.sdc``
+     - the block's constraints in each mode
+   * - ``tic_pins.csv``
+     - pin order, with the pin shapes in um
+   * - ``manifest.txt``, ``SHA256SUMS``
+     - the commit, the source of every file and its SHA-256 checksum
+
+The constraint files are written by the timer. It loads the routed database, its parasitics and the SS libraries, reads the
+mode's SDC from ``flow/`` and writes the constraints back with ``write_sdc``, so the files source nothing and call no procedure.
+Their port delays count from the clock arrival at one register clock pin (``-reference_pin``), the register nearest the mean
+arrival, which is 240.5 ps at SS (``make handoff`` on the database of commit ``4a762f4``). ``tic_func.sdc`` holds ``scan_en``
+at 0.
 
 Placement and abutment
 ----------------------
 
-The instances abut west to east. Every ``west_*`` pin of one instance meets the ``east_*`` pin of its west neighbour on the same
-track of M4, so the observation bus, the packet stream and the frame strobe pass from instance to instance with no wire between
-them. The bus is registered once inside each instance, so instance ``n`` (counted from the west, from 0) sees the observation
-receiver's sample ``n`` cycles after the westmost one. The outputs of the eastmost instance may be left open.
+Every instance is placed unmirrored (R0), since a mirrored instance would put its west pins on the east edge. Instances abut at a
+pitch of 112.05 um, the width that ``tic.lef`` states (``make views``, commit ``4a762f4``). The outline is 2,075 placement sites
+wide and 581 rows high (0.054 x 0.270 um sites), so abutted instances stay on the site grid. It is not a whole number of M5
+tracks wide (0.048 um), so the north and south pins of the eight instances sit at eight different offsets from any one M5 track
+grid, and the chip's router must reach them off its own tracks.
+
+Every ``west_*`` pin meets the ``east_*`` pin of its west neighbour on the same M4 track, so the observation bus, the packet
+stream and the frame strobe pass from instance to instance with no wire between them. Each instance registers the bus once,
+so instance ``n`` (counted from the west, from 0) sees the observation receiver's sample ``n`` cycles after the westmost one. The
+chip drives the ``west_*`` inputs of the westmost instance and may leave the ``east_*`` outputs of the eastmost one open.
 
 Each instance's ``instance_id`` is strapped to its chain number. Packets address instances by this number, and the observation
 receiver's chain select must use the same numbering.
 
-``clk`` enters at the middle of the south edge, on M5. The views state the insertion delay from the ``clk`` pin to the registers
-at each corner, so that the chip's clock tree can balance the eight instances against the DAC clocks. From an ideal edge at the
-pin it is 200.0 to 261.5 ps at SS, 156.6 to 196.2 ps at TT and 130.5 to 162.7 ps at FF (``make views``, commit ``4a762f4``).
+Every port's minimum delay budget is 0, so each side of an abutted joint meets hold on its own launch and capture. Flat timing of
+two abutted instances (``make abutment``, commit ``4a762f4``) matched 52 of 52 pin pairs on M4 and gave a worst slack across the
+joint of +532.9 ps for setup at SS and +67.6 ps for hold at FF.
 
-The views read hold across an abutted joint up to 27 ps more optimistically than flat timing of two instances does, because the
-capture side's insertion delay sits inside their check arcs, where an on-chip variation derate applied at the chip does not
-reach it. Until they are corrected, the joint is better judged flat (``make abutment``), which gives 67.6 ps of hold slack at
-FF.
+Pin order
+---------
 
-Power
+``tic_pins.csv`` lists every signal port with its edge, its layer and the position of its centre along the edge, measured from
+the south-west corner of the die. The edges follow in the order north, east, south, west, each in order of position. Every pin
+is 0.024 um wide and 0.4 um deep. The positions below are those of ``make handoff`` on the database of commit ``4a762f4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 10 70
+
+   * - Edge
+     - Layer
+     - Ports
+     - Order and position (um)
+   * - north
+     - M5
+     - 86
+     - ``rst_n``, ``instance_id[0]`` to ``[2]``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs from chain 0,
+       3.804 to 68.748. ``up_data[0]`` to ``[63]`` and ``up_valid``, 74.268 to 109.596.
+   * - south
+     - M5
+     - 70
+     - ``clk`` at 56.028. ``dac_alarm[0]`` to ``[3]``, 60.972 to 69.036. ``dac_data[0]`` to ``[63]`` and ``dac_valid``, each at
+       the position of its ``up_data`` or ``up_valid`` partner.
+   * - west, east
+     - M4
+     - 52 each
+     - ``obs_data[0]`` at 154.428 down to ``pkt_valid`` at 124.476, in the order ``obs_data``, ``obs_valid``, ``obs_chain``,
+       ``frame``, ``pkt_data``, ``pkt_start``, ``pkt_end``, ``pkt_valid``. Each ``west_*`` pin is at the height of its
+       ``east_*`` partner.
+
+Clock
 -----
 
-The block's supplies ``VDD`` and ``VSS`` are its M7 straps. The chip's M8 and M9 grid runs over the block and must connect to
-every M7 strap. No signal or supply of the block uses M8 or M9. The IR-drop target of 2 % per rail is the block's own share.
+``clk`` enters on M5 at the middle of the south edge. The views state the insertion delay from the ``clk`` pin to the registers
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` (``make views``, commit ``4a762f4``). The registers capture
+on the rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Rise, min (ps)
+     - Rise, max (ps)
+     - Fall, min (ps)
+     - Fall, max (ps)
+   * - SS
+     - 200.0
+     - 261.5
+     - 220.3
+     - 291.5
+   * - TT
+     - 156.6
+     - 196.2
+     - 167.5
+     - 208.3
+   * - FF
+     - 130.5
+     - 162.7
+     - 137.2
+     - 170.6
+
+The specification limits the insertion delay to 350 ps at SS. ``make clock_tree``, which counts every register and SRAM clock
+pin at SS without the on-chip variation derates, measures 270.8 ps at most and 55.0 ps of skew, with the SRAM clock pins at 256
+to 262 ps (commit ``4a762f4``).
+
+Timing through the views
+------------------------
+
+The views ``tic_SS.lib``, ``tic_TT.lib`` and ``tic_FF.lib`` are written by ``scripts/timing_views.tcl`` from the routed block
+and its extracted parasitics, one corner in each session, for the ``func`` mode with ``scan_en`` held at 0. Every arc counts
+from an edge at the ``clk`` pin. The tables are indexed by the slew at ``clk``, the slew at the input and the load at the output,
+so the chip's own drivers and loads are timed as they are, and no driving cell of the block's SDC is counted in.
+
+The setup and hold arcs already contain the block's derated data and clock paths (5 % on cells and nets, 10 % on the SRAMs).
+The chip must not derate them again, so it sets no ``-cell_check`` derate on ``tic``. The clock-to-output arcs are written
+without a derate, and the chip's own 5 % cell delay derate, early and late, applies to them as to any cell with a view at every
+corner. Each output has a late and an early clock-to-output arc, told apart by their ``sdf_cond`` labels (``late`` and
+``early``), and the timer takes the later one for setup and the earlier one for hold. OpenSTA keeps both arcs. A timer that
+merges arcs with equal pins and conditions would keep only one of them, so the views are meant for OpenSTA. The arcs contain
+no clock uncertainty, which the chip sets, and no clock path inside the block is shared by two instances, so reconvergence
+credit ends at the ``clk`` pin.
+
+The port budgets of the interface chapter count from the mean clock arrival at the block's registers, which each view's header
+states as the mean insertion delay.
+
+Power grid
+----------
+
+The block's supplies ``VDD`` and ``VSS`` are its pins on M7, vertical straps over the height of the core. The chip's M8 and M9
+grid runs over the block and must connect to every strap. No signal or supply of the block uses M8 or M9, and the abstract
+obstructs M1 to M7 over the whole outline, with the straps as pin shapes inside the obstruction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 14 14 22 20
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First centre from the west edge (um)
+     - Extent in y (um)
+   * - ``VSS``
+     - M7
+     - 10
+     - 0.544
+     - 10.8
+     - 4.160
+     - 2.151 to 154.719
+   * - ``VDD``
+     - M7
+     - 10
+     - 0.544
+     - 10.8
+     - 5.184
+     - 2.151 to 154.719
+
+``flow/pdn.tcl`` sets the M7 straps at a width of 0.544 um, a spacing of 0.48 um and a pitch of 10.8 um, offset 2.0 um from the
+core's west edge at 2.16 um. The table gives them as the routed database and the abstract hold them (``tic.lef``, ``make views``,
+commit ``4a762f4``).
+
+Static IR drop
+--------------
+
+The specification's limit of 2 % a rail is the block's own share, measured from ideal supplies at its M7 straps. The chip's drop
+from its own supplies to the straps adds to it and must fit the chip's share. Sign-off (``signoff run signoff/tic.toml``, commit
+``4a762f4``) gives the drops below, with every SRAM taken at 3 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Rail
+     - Drop (of 0.70 V)
+     - Worst point
+   * - ``VDD``
+     - 1.82 % (12.8 mV), estimate
+     - ``u_fft/u_delay64`` at (6.34, 60.24) um
+   * - ``VSS``
+     - 1.72 % (12.1 mV), estimate
+     - ``u_fft/u_delay64`` at (6.34, 60.24) um
 
 Reset and start-up
 ------------------
 
-``rst_n`` is synchronous to ``clk`` and must be held low for at least four clock edges. The reset window and the ports' behaviour
-during and after it are stated in the interface chapter. After reset the coefficients are at unity gain, zero offset and zero
-skew, and adaptation is off until ``CONTROL.ADAPT_ENABLE`` is written.
+``rst_n`` is synchronous to ``clk``, active low, and must be held low for at least four sampling edges. With ``A`` the first edge
+that samples it low and ``R`` the first edge after ``A`` that samples it high, the south outputs and the east valid and frame
+outputs are 0 in cycles ``A+2`` to ``R+3``, the first input is accepted at edge ``R+3`` and the first output that can be non-zero
+is in cycle ``R+4``. The Interface chapter, section Reset, gives the whole window.
 
-Bringing up adaptation
-----------------------
-
-1. Write ``OBS_CENTRE`` to the receiver's centre frequency in bins and ``LOOP_DELAY`` to the loop delay in cycles, measured from
-   a change of ``dac_data`` to the first observation sample that shows it, with some margin.
-2. Write the threshold above the receiver's noise floor as summed over ``2^K`` frames, then ``WINDOW``, ``STEP_GAIN``,
-   ``STEP_OFFSET`` and ``STEP_SKEW``.
-3. Route this chain's observation samples with a ``west_frame`` at every 256th sample, and set ``ADAPT_ENABLE``.
-
-``STATUS`` and ``WINDOWS`` show the progress, and the completed spectrum and both image-map copies can be read through
-``MEMORY_ADDRESS``. A DAC alarm pauses adaptation until its ``ALARM`` bit is cleared.
+After reset the coefficients are at unity gain, zero offset and zero skew, so the transmit path passes samples unchanged with its
+latency of 8 cycles, and adaptation is off. Before it sets ``CONTROL.ADAPT_ENABLE`` the chip writes ``OBS_CENTRE``,
+``LOOP_DELAY``, the signal threshold, ``WINDOW`` and the three step registers (Interface chapter, section Registers), and routes
+this chain's observation samples with ``west_frame`` on every 256th of them. ``instance_id`` must be static, and ``scan_en`` must
+be low in functional operation.
 
 Scan
 ----
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Every flip-flop is an ``SDFH`` scan flip-flop with an inverted
-output, so a chain of an odd number of flip-flops inverts. Chain 0 holds 731 flip-flops and inverts, and chains 1 to 7 hold 732
-each and do not. ``scan_out`` carries the last flip-flop of each chain, so it has no defined value in functional operation. The shift clock is ``clk`` at up to 100 MHz with ``scan_en`` high; ``scan_en`` must be low in
-functional operation.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. They shift on ``clk`` at up to 100 MHz with ``scan_en`` high, as
+``tic_shift.sdc`` constrains them. Every flip-flop is an ``SDFH`` scan flip-flop with an inverted output, so a chain of an odd
+number of flip-flops inverts. ``scan_out`` has no defined value in functional operation.
+
+The chain lengths follow the stitching of each build. These are those of ``make scan_shift`` on the routed netlist of commit
+``4a762f4``, and the commit in the hand-off set's manifest names the build that a set belongs to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chain
+     - Flip-flops
+     - Inverts
+   * - 0
+     - 731
+     - yes
+   * - 1 to 7
+     - 732 each
+     - no
+
+Estimates
+---------
+
+The SRAMs' Liberty views are typical only. The same view serves SS, TT and FF, and timing derates the SRAMs by 10 %. Figures
+that rest on these views are estimates: the static IR drop above, the power of 58.2 mW at TT of which 34.5 mW is in the SRAMs
+(``signoff run signoff/tic.toml``, commit ``4a762f4``), the clock arrival at the SRAM clock pins, and the timing of the paths
+into and out of the SRAMs inside the block.

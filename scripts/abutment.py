@@ -24,11 +24,14 @@ def need(path, what):
     return Path(path)
 
 
-def run(command, log, env=None):
+def run(command, log, env=None, timeout=3600):
     start = time.time()
     with open(log, "w") as stream:
-        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, text=True,
-                                env={**os.environ, **(env or {})})
+        try:
+            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, text=True,
+                                    env={**os.environ, **(env or {})}, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise CheckFailed(f"{command[0]} ran past {timeout} s, see {log}")
     text = Path(log).read_text()
     if result.returncode != 0:
         raise CheckFailed(f"{command[0]} stopped with code {result.returncode}, see {log}")
