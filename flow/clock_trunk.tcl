@@ -27,24 +27,22 @@ set port_buffer [tic_db_inst [insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_
 set trunk_net [tic_output_net $port_buffer]
 
 # free branches
-# The registers without a gate are split by position into four groups of equal count, each
-# behind a buffer at the gate level. Every branch is then about the size of a gated one and
-# sees the same number of stages.
-set free {}
+# The registers without a gate fall into the four groups of equal count that the scan
+# stitching split them into by position, each behind a buffer at the gate level. Every
+# branch is then about the size of a gated one, sees the same number of stages, and holds
+# whole stretches of the scan chains.
+set groups {{} {} {} {}}
 foreach iterm [$trunk_net getITerms] {
     set inst [$iterm getInst]
     if {[tic_is_register $inst]} {
+        set group [odb::dbIntProperty_find $inst tic_free_group]
+        if {$group eq "NULL"} {
+            utl::error FLW 950 "free register [$inst getName] has no scan group"
+        }
         set location [$inst getLocation]
-        lappend free [list [tic_iterm_name $iterm] [lindex $location 0] [lindex $location 1]]
+        lset groups [$group getValue] [list {*}[lindex $groups [$group getValue]] \
+            [list [tic_iterm_name $iterm] [lindex $location 0] [lindex $location 1]]]
     }
-}
-set free [lsort -integer -index 1 $free]
-set half [expr {[llength $free] / 2}]
-set groups {}
-foreach side [list [lrange $free 0 [expr {$half - 1}]] [lrange $free $half end]] {
-    set side [lsort -integer -index 2 $side]
-    set quarter [expr {[llength $side] / 2}]
-    lappend groups [lrange $side 0 [expr {$quarter - 1}]] [lrange $side $quarter end]
 }
 
 set ::tic_free_buffers {}

@@ -34,6 +34,11 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
+
+# Routed, the scan enable tree's last nets came out up to 16 ps over the 320 ps slew limit at
+# SS (commit of the scan stitching by branch), so slews are repaired on the extracted wires
+# with a margin.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 8 -verbose
 repair_timing -setup -setup_margin 0 -verbose
 detailed_placement
@@ -59,6 +64,39 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
     utl::error FLW 960 "the ECO left unrouted nets"
+}
+
+# second round
+# Routing every net again moves hold slack by a few ps from what the repair saw (8.0 to
+# 3.0 ps at FF, commit 4a762f4). The endpoints left under the margin are repaired once more
+# on the new routes, and only their nets are routed.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_routed_parasitics $spef
+puts "eco: after the first round"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {[sta::worst_slack -min] < 8.0} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 8 -verbose
+    detailed_placement
+    global_route -end_incremental
+    if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1} message]} {
+        # A net whose pins lost their access points stops the router; then every wire is
+        # routed again, as in the first round.
+        puts "eco: the routing of the second round stopped: $message"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -start_incremental
+        global_route -end_incremental
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    }
+    if {![design_is_routed]} {
+        utl::error FLW 961 "the second round left unrouted nets"
+    }
 }
 
 filler_placement $::env(FILL_CELLS)

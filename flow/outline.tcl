@@ -44,9 +44,23 @@ set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
-set site_um [expr {double($site) / $dbu}]
+# The chip steps the instances by the die width, so the width is a whole number of sites
+# and of M5 tracks, or the north and south pins of each instance would sit at another
+# offset from the chip's M5 grid. Rounding to the nearest such step keeps the area goal.
+proc gcd {a b} {
+    while {$b != 0} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return $a
+}
+set m5_pitch [[[$db getTech] findLayer M5] getPitch]
+set step [expr {$site / [gcd $site $m5_pitch] * $m5_pitch}]
+if {round($margin * $dbu) % $step != 0} {
+    utl::error FLW 902 "the margin of [expr {$margin}] um is not a whole number of [expr {double($step) / $dbu}] um steps"
+}
+set step_um [expr {double($step) / $dbu}]
 set row_um [expr {double($row) / $dbu}]
-set core_width [expr {ceil(($die_width - 2.0 * $margin) / $site_um) * $site_um}]
+set core_width [expr {round(($die_width - 2.0 * $margin) / $step_um) * $step_um}]
 set core_height [expr {ceil(($aspect * $die_width - 2.0 * $margin) / $row_um) * $row_um}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]

@@ -107,6 +107,78 @@ foreach root $roots {
 }
 puts "clock: $pads pad buffers"
 
+# outliers
+# The tree builder hangs a few registers on upper levels, and a memory whose leaf lies below
+# a padded branch sees those pads too. A register more than 40 ps ahead of the median gets
+# pads of its own, and a memory buffer more than 30 ps behind it is fed from one net higher.
+proc tree_sinks {roots} {
+    set sinks {}
+    foreach root $roots {
+        lappend sinks {*}[tic_clock_sinks [tic_output_net [$root getInst]]]
+    }
+    return $sinks
+}
+
+proc sink_arrival {iterm} {
+    get_property [get_pins [tic_iterm_name $iterm]] arrival_max_rise
+}
+
+set arrivals {}
+foreach iterm [tree_sinks $roots] {
+    if {[tic_is_register [$iterm getInst]]} {
+        lappend arrivals [sink_arrival $iterm]
+    }
+}
+set arrivals [lsort -real $arrivals]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+puts [format "clock: register median %.1f ps, from %.1f to %.1f ps" $median [lindex $arrivals 0] [lindex $arrivals end]]
+
+set early 0
+foreach iterm [tree_sinks $roots] {
+    set inst [$iterm getInst]
+    if {![tic_is_register $inst]} {
+        continue
+    }
+    set name [tic_iterm_name $iterm]
+    set location [$inst getLocation]
+    set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    for {set count 0} {$count < 3 && [sink_arrival $iterm] < $median - 40.0} {incr count} {
+        insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+            -buffer_name clk_pad_buffer -net_name clk_pad
+        estimate_parasitics -placement
+        incr early
+    }
+    if {$count > 0} {
+        puts [format "clock: %s %d pads, now %.1f ps" $name $count [sink_arrival $iterm]]
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {![string match *clk_memory_buffer* [$inst getName]]} {
+        continue
+    }
+    set output [tic_output_net $inst]
+    set pin [lindex [tic_clock_sinks $output] 0]
+    while {[sink_arrival $pin] > $median + 30.0} {
+        set net [[$inst findITerm A] getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![tic_is_clock_buffer $driver] || [string match *clk_free_buffer* [$driver getName]] \
+            || [string match *clk_port_buffer* [$driver getName]]} {
+            break
+        }
+        set before [sink_arrival $pin]
+        [$inst findITerm A] connect [[$driver findITerm A] getNet]
+        estimate_parasitics -placement
+        puts [format "clock: %s moved above %s, %.1f to %.1f ps" [$inst getName] [$driver getName] $before [sink_arrival $pin]]
+    }
+}
+puts "clock: $early pads on early registers"
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,6 +1,3 @@
-# Eight chains by placement. The flops are cut into eight strips of equal count from west to
-# east, and each strip runs down its west half and back up its east half, so that both ends
-# lie under the north edge, where the scan ports are.
 set block [ord::get_db_block]
 set chains 8
 
@@ -78,31 +75,117 @@ proc drives_port {inst} {
     return 0
 }
 
-set flops {}
+# clock branches
+# Each chain runs through one clock branch at a time: a gate's registers, or one of four
+# groups of free registers split by position as the trunk will split them. Shift paths
+# inside a branch see little skew, so they need few hold buffers. The free group is kept
+# on each register for the trunk script.
+set branches [dict create]
+set free {}
 foreach inst [$block getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
-        set box [$inst getBBox]
-        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set gate ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+            set gate [[$iterm getInst] getName]
+        }
+    }
+    if {$gate eq ""} {
+        lappend free $entry
+    } else {
+        dict lappend branches $gate $entry
     }
 }
+set free [lsort -integer -index 1 $free]
+set half [expr {[llength $free] / 2}]
+set group 0
+foreach side [list [lrange $free 0 [expr {$half - 1}]] [lrange $free $half end]] {
+    set side [lsort -integer -index 2 $side]
+    set quarter [expr {[llength $side] / 2}]
+    foreach part [list [lrange $side 0 [expr {$quarter - 1}]] [lrange $side $quarter end]] {
+        foreach entry $part {
+            odb::dbIntProperty_create [lindex $entry 0] tic_free_group $group
+        }
+        dict set branches "free $group" $part
+        incr group
+    }
+}
+
+# Serpentine through a branch: upright strips, north and south in turn. The strip count
+# balances the climbs against the steps across a strip.
+proc serpentine {entries} {
+    set xs [lmap entry $entries {lindex $entry 1}]
+    set ys [lmap entry $entries {lindex $entry 2}]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set strips [expr {max(1, round(sqrt([llength $entries] * $width / (3.0 * $height))))}]
+    set entries [lsort -integer -index 1 $entries]
+    set order {}
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set first [expr {$strip * [llength $entries] / $strips}]
+        set last [expr {($strip + 1) * [llength $entries] / $strips - 1}]
+        set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+        lappend order {*}[lsort -integer $direction -index 2 [lrange $entries $first $last]]
+    }
+    return $order
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+}
+
+# Branches follow one another from the north-west, each the nearest to the last one's end,
+# and run in whichever direction starts closer.
+set remaining [dict create]
+dict for {name entries} $branches {
+    dict set remaining $name [serpentine $entries]
+}
+set core [$block getCoreArea]
+set here [list {} [$core xMin] [$core yMax]]
+set flops {}
+set branch_order {}
+while {[dict size $remaining] > 0} {
+    set best ""
+    dict for {name order} $remaining {
+        set near [expr {min([distance $here [lindex $order 0]], [distance $here [lindex $order end]])}]
+        if {$best eq "" || $near < $best_distance} {
+            set best $name
+            set best_distance $near
+        }
+    }
+    set order [dict get $remaining $best]
+    if {[distance $here [lindex $order end]] < [distance $here [lindex $order 0]]} {
+        set order [lreverse $order]
+    }
+    foreach entry $order {
+        lappend flops [list {*}$entry $best]
+    }
+    lappend branch_order "$best ([llength $order])"
+    set here [lindex $order end]
+    dict unset remaining $best
+}
+utl::info FLW 944 "branches in chain order: [join $branch_order {, }]"
+
 set count [llength $flops]
 if {$count < $chains} {
     utl::error FLW 941 "only $count scan flops"
 }
-set flops [lsort -integer -index 1 $flops]
 
+# Eight chains of equal length cut from that order, so a chain crosses into another branch
+# only where the cut doesn't fall on a branch boundary.
 set lengths {}
+set crossings 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
-    set strip [lrange $flops $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+    set order [lrange $flops $first $last]
 
     # A chain must not end on a register that drives an output port, because its output
     # would then also carry the long route to scan_out. The nearest other register ends it.
-    set order [concat $down $up]
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
         if {![drives_port [lindex $order $index 0]]} {
             break
@@ -112,6 +195,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         utl::error FLW 943 "chain $chain has only registers that drive ports"
     }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        if {[lindex $order $index 3] ne [lindex $order [expr {$index - 1}] 3]} {
+            incr crossings
+        }
+    }
 
     set previous [scan_input_net "scan_in\[$chain\]"]
     foreach entry $order {
@@ -144,6 +232,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     } else {
         $sink connect $previous
     }
-    lappend lengths [llength [concat $down $up]]
+    lappend lengths [llength $order]
 }
-utl::info FLW 942 "stitched $count scan flops into $chains chains of [join $lengths {, }]"
+utl::info FLW 942 "stitched $count scan flops into $chains chains of [join $lengths {, }], $crossings shift paths between clock branches"

@@ -219,11 +219,52 @@ foreach inst $cells {
         fail "clock gate [$inst getName] has its test enable off scan_en"
     }
 }
+# The clock branch of a register: its gate, or the free group that the stitching gave it.
+proc clock_branch {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    set group [odb::dbIntProperty_find $inst tic_free_group]
+    if {$group eq "NULL"} {
+        fail "free register [$inst getName] has no scan group"
+        return ""
+    }
+    return "free [$group getValue]"
+}
+
+# Whether a register's output reaches a functional output port through buffers and inverters.
+proc drives_port {inst} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
 set visited [dict create]
 set lengths {}
+set crossings 0
 for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
+    set previous ""
     while {1} {
         set next [sinks $net]
         if {[llength $next] != 1} {
@@ -243,17 +284,31 @@ for {set chain 0} {$chain < 8} {incr chain} {
             break
         }
         dict set visited $inst $chain
+        if {$previous ne "" && [clock_branch $previous] ne [clock_branch $inst]} {
+            incr crossings
+        }
+        set previous $inst
         incr length
         set net [[$inst findITerm QN] getNet]
     }
     lappend lengths $length
+    if {$previous ne "" && [drives_port $previous]} {
+        fail "chain $chain ends on [$previous getName], which drives an output port"
+    }
 }
 puts "scan chains: [join $lengths {, }] flops, [llength $scan_flops] scan flops in all"
 if {[dict size $visited] != [llength $scan_flops]} {
     fail "[expr {[llength $scan_flops] - [dict size $visited]}] scan flops are in no chain"
 }
-if {[tcl::mathfunc::max {*}$lengths] > [tcl::mathfunc::min {*}$lengths] + [llength $lengths]} {
-    fail "chains are unbalanced: [join $lengths {, }]"
+if {[tcl::mathfunc::max {*}$lengths] > [tcl::mathfunc::min {*}$lengths] + 1} {
+    fail "chains differ by more than one flop: [join $lengths {, }]"
+}
+
+# Nine branches in a row, cut into eight chains, cross at most at the eight boundaries,
+# and each chain's last register may come from the next branch.
+puts "scan chains: $crossings shift paths between clock branches"
+if {$crossings > 16} {
+    fail "$crossings shift paths cross between clock branches, more than 16"
 }
 
 # routing layers: signals on M2 to M7 over the cells' M1, supplies no higher than M7
