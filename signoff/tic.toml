@@ -36,3 +36,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis"
+
+[[rebuilt]]
+committed = "views/tic_*.lib"
+built = "build/views/tic_*.lib"
+
+[[rebuilt]]
+committed = "views/tic.lef"
+built = "build/views/tic.lef"
