@@ -82,12 +82,31 @@ SRAM timing rests on typical-only views, so every figure here is an estimate.
      - 0
      - 55,434 cells, 54.9 %
      - `signoff-pass.rst`_
+   * - scan by branch, ECO margin 14 ps, outline 111.888 um (uncommitted flow)
+     - GDS, sign-off FAIL
+     - +0.089
+     - 0.000
+     - +0.010
+     - 0
+     - 0
+     - 2,451 hold buffers, skew 90.4 ps
+     - `closure.rst`_
+   * - scan by branch, outlier trim, two ECO rounds, commit ``29b3df9``
+     - GDS, SIGNOFF PASS
+     - +0.087
+     - 0.000
+     - +0.0076
+     - 0
+     - 0
+     - 54,677 cells, 1,146 hold buffers
+     - `closure.rst`_
 
 The cell count by unit of the latest synthesis is in ``cell_count_synth.rst``, the mutant survivors are in ``mutants.rst``,
-``placed.png`` shows the placement of the TAPS 5 run, and ``routed.png`` the routed layout of commit ``4a762f4`` as the flow's
-final report draws it (``make routed_picture``).
+``placed.png`` shows the placement of the TAPS 5 run, and ``routed.png`` the routed layout of commit ``29b3df9`` as the flow's
+final report draws it (``make routed_picture``). The views and their comparison with flat timing are in ``views.rst``.
 
 .. _first-placement.rst: first-placement.rst
 .. _clock-tree.rst: clock-tree.rst
 .. _first-route.rst: first-route.rst
 .. _signoff-pass.rst: signoff-pass.rst
+.. _closure.rst: closure.rst
