@@ -1,16 +1,19 @@
 Integration notes
 =================
 
-``tic`` is a hard macro of 112.05 x 156.87 um. The chip places eight instances in a row above the DACs, one for each transmit
+``tic`` is a hard macro of 111.888 x 156.87 um. The chip places eight instances in a row above the DACs, one for each transmit
 chain, abutted west to east, and times them through their views and abstract alone. The figures in these notes come from the
-routed database of commit ``4a762f4``, and each names the run that produced it.
+release design, the routed database of the flow of commit ``29b3df9`` with the views committed in ``1556dd9``, and each names
+the run that produced it.
 
 Hand-off set
 ------------
 
 ``make handoff`` collects the set in ``build/handoff`` from the routed database and the views. It leaves no set behind if a file
 is missing, if a flow stage has not run since its inputs last changed, if a file is older than the routed database, or if
-``rtl/`` or ``flow/`` holds uncommitted changes.
+``rtl/`` or ``flow/`` holds uncommitted changes. The manifest names the last commit that changed ``rtl/`` or ``flow/``, which
+is ``29b3df9`` for the release design. The views and the abstract are also committed under ``views/``, and sign-off holds them
+equal to those that each rebuild writes.
 
 .. list-table::
    :header-rows: 1
@@ -38,17 +41,18 @@ is missing, if a flow stage has not run since its inputs last changed, if a file
 The constraint files are written by the timer. It loads the routed database, its parasitics and the SS libraries, reads the
 mode's SDC from ``flow/`` and writes the constraints back with ``write_sdc``, so the files source nothing and call no procedure.
 Their port delays count from the clock arrival at one register clock pin (``-reference_pin``), the register nearest the mean
-arrival, which is 240.5 ps at SS (``make handoff`` on the database of commit ``4a762f4``). ``tic_func.sdc`` holds ``scan_en``
-at 0.
+arrival. In both files this is ``u_fft/u_stage5/line[154]$_DFF_P_/CLK``, and the mean arrival is 241.1 ps at SS (``make
+handoff``, commit ``1556dd9``), the same mean as the sign-off's ``clocks`` check gives. ``tic_func.sdc`` holds ``scan_en`` at 0.
 
 Placement and abutment
 ----------------------
 
 Every instance is placed unmirrored (R0), since a mirrored instance would put its west pins on the east edge. Instances abut at a
-pitch of 112.05 um, the width that ``tic.lef`` states (``make views``, commit ``4a762f4``). The outline is 2,075 placement sites
-wide and 581 rows high (0.054 x 0.270 um sites), so abutted instances stay on the site grid. It is not a whole number of M5
-tracks wide (0.048 um), so the north and south pins of the eight instances sit at eight different offsets from any one M5 track
-grid, and the chip's router must reach them off its own tracks.
+pitch of 111.888 um, the width that ``tic.lef`` states (``make views``, commit ``1556dd9``). The outline is 2,072 placement sites
+wide and 581 rows high (0.054 x 0.270 um sites), and 2,331 M5 tracks wide (0.048 um pitch). Every north and south pin is
+centred on one of the block's M5 tracks, the first of which lies 0.012 um from the west edge. Because the pitch is a whole
+number of sites and of tracks, the chip only has to place the westmost instance on its site grid and M5 tracks, which both
+repeat every 0.432 um (8 sites, 9 tracks), and the north and south pins of all eight instances lie on the chip's M5 tracks.
 
 Every ``west_*`` pin meets the ``east_*`` pin of its west neighbour on the same M4 track, so the observation bus, the packet
 stream and the frame strobe pass from instance to instance with no wire between them. Each instance registers the bus once,
@@ -59,15 +63,17 @@ Each instance's ``instance_id`` is strapped to its chain number. Packets address
 receiver's chain select must use the same numbering.
 
 Every port's minimum delay budget is 0, so each side of an abutted joint meets hold on its own launch and capture. Flat timing of
-two abutted instances (``make abutment``, commit ``4a762f4``) matched 52 of 52 pin pairs on M4 and gave a worst slack across the
-joint of +532.9 ps for setup at SS and +67.6 ps for hold at FF.
+two abutted instances (``make abutment``, commit ``1556dd9``) matched 52 of 52 pin pairs on M4 and gave a worst slack across the
+joint of +518.3 ps for setup at SS and +71.8 ps for hold at FF. Timed through the views, the same joint gives a setup slack
+of +517.0 ps and a hold slack of +73.8 ps. The views read hold across the joint up to 2.6 ps more optimistic than flat timing
+(3.8 ps on one bit, at SS).
 
 Pin order
 ---------
 
 ``tic_pins.csv`` lists every signal port with its edge, its layer and the position of its centre along the edge, measured from
 the south-west corner of the die. The edges follow in the order north, east, south, west, each in order of position. Every pin
-is 0.024 um wide and 0.4 um deep. The positions below are those of ``make handoff`` on the database of commit ``4a762f4``.
+is 0.024 um wide and 0.4 um deep. The positions below are those of ``make handoff``, commit ``1556dd9``.
 
 .. list-table::
    :header-rows: 1
@@ -81,11 +87,11 @@ is 0.024 um wide and 0.4 um deep. The positions below are those of ``make handof
      - M5
      - 86
      - ``rst_n``, ``instance_id[0]`` to ``[2]``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs from chain 0,
-       3.804 to 68.748. ``up_data[0]`` to ``[63]`` and ``up_valid``, 74.268 to 109.596.
+       3.804 to 68.652. ``up_data[0]`` to ``[63]`` and ``up_valid``, 74.124 to 109.452.
    * - south
      - M5
      - 70
-     - ``clk`` at 56.028. ``dac_alarm[0]`` to ``[3]``, 60.972 to 69.036. ``dac_data[0]`` to ``[63]`` and ``dac_valid``, each at
+     - ``clk`` at 55.932. ``dac_alarm[0]`` to ``[3]``, 60.876 to 68.940. ``dac_data[0]`` to ``[63]`` and ``dac_valid``, each at
        the position of its ``up_data`` or ``up_valid`` partner.
    * - west, east
      - M4
@@ -98,8 +104,8 @@ Clock
 -----
 
 ``clk`` enters on M5 at the middle of the south edge. The views state the insertion delay from the ``clk`` pin to the registers
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` (``make views``, commit ``4a762f4``). The registers capture
-on the rising edge.
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` (``make views``, commit ``1556dd9``), with the figures
+below. The registers capture on the rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -111,24 +117,24 @@ on the rising edge.
      - Fall, min (ps)
      - Fall, max (ps)
    * - SS
-     - 200.0
-     - 261.5
-     - 220.3
-     - 291.5
+     - 201.27
+     - 254.43
+     - 222.07
+     - 282.44
    * - TT
-     - 156.6
-     - 196.2
-     - 167.5
-     - 208.3
+     - 157.51
+     - 191.57
+     - 169.06
+     - 203.45
    * - FF
-     - 130.5
-     - 162.7
-     - 137.2
-     - 170.6
+     - 131.83
+     - 157.71
+     - 137.71
+     - 165.51
 
 The specification limits the insertion delay to 350 ps at SS. ``make clock_tree``, which counts every register and SRAM clock
-pin at SS without the on-chip variation derates, measures 270.8 ps at most and 55.0 ps of skew, with the SRAM clock pins at 256
-to 262 ps (commit ``4a762f4``).
+pin at SS without the on-chip variation derates, measures 274.6 ps at most and 61.2 ps of skew, with the SRAM clock pins at
+249.5 to 274.6 ps (commit ``29b3df9``).
 
 Timing through the views
 ------------------------
@@ -147,8 +153,14 @@ merges arcs with equal pins and conditions would keep only one of them, so the v
 no clock uncertainty, which the chip sets, and no clock path inside the block is shared by two instances, so reconvergence
 credit ends at the ``clk`` pin.
 
+``make compare_views`` (commit ``1556dd9``) compares every arc of the three views with flat timing of the routed block at two
+slew conditions and finds them within 0.8 ps at SS, 0.7 ps at TT and 0.5 ps at FF, against the specification's limit of 10 ps.
+
 The port budgets of the interface chapter count from the mean clock arrival at the block's registers, which each view's header
-states as the mean insertion delay.
+states as the mean insertion delay from an ideal edge at the ``clk`` pin: 232.6 ps at SS, 179.0 ps at TT and 147.9 ps at FF
+(``make views``, commit ``1556dd9``), and ``make compare_views`` finds the same means in flat timing. The block's SDC
+drives ``clk`` through a ``BUFx4`` cell, and the hand-off constraints and sign-off count its delay in, which puts the same mean
+at 241.1 ps at SS.
 
 Power grid
 ----------
@@ -185,14 +197,14 @@ obstructs M1 to M7 over the whole outline, with the straps as pin shapes inside 
 
 ``flow/pdn.tcl`` sets the M7 straps at a width of 0.544 um, a spacing of 0.48 um and a pitch of 10.8 um, offset 2.0 um from the
 core's west edge at 2.16 um. The table gives them as the routed database and the abstract hold them (``tic.lef``, ``make views``,
-commit ``4a762f4``).
+commit ``1556dd9``).
 
 Static IR drop
 --------------
 
 The specification's limit of 2 % a rail is the block's own share, measured from ideal supplies at its M7 straps. The chip's drop
-from its own supplies to the straps adds to it and must fit the chip's share. Sign-off (``signoff run signoff/tic.toml``, commit
-``4a762f4``) gives the drops below, with every SRAM taken at 3 mW.
+from its own supplies to the straps adds to it and must fit the chip's share. Sign-off (``signoff run signoff/tic.toml --record``,
+commit ``1556dd9``) gives the drops below, with every SRAM taken at 3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -226,11 +238,13 @@ Scan
 ----
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. They shift on ``clk`` at up to 100 MHz with ``scan_en`` high, as
-``tic_shift.sdc`` constrains them. Every flip-flop is an ``SDFH`` scan flip-flop with an inverted output, so a chain of an odd
-number of flip-flops inverts. ``scan_out`` has no defined value in functional operation.
+``tic_shift.sdc`` constrains them. Each chain runs through one clock branch at a time (one of the five gated branches of the FFT
+or one of four groups of ungated registers), so there are 8 shift paths between branches in all (``flow/scan_stitch.tcl``,
+commit ``29b3df9``). Every flip-flop is an ``SDFH`` scan flip-flop with an inverted output, so a chain of an odd number of
+flip-flops inverts. ``scan_out`` has no defined value in functional operation.
 
 The chain lengths follow the stitching of each build. These are those of ``make scan_shift`` on the routed netlist of commit
-``4a762f4``, and the commit in the hand-off set's manifest names the build that a set belongs to.
+``29b3df9``, and the commit in the hand-off set's manifest names the build that a set belongs to.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +264,6 @@ Estimates
 ---------
 
 The SRAMs' Liberty views are typical only. The same view serves SS, TT and FF, and timing derates the SRAMs by 10 %. Figures
-that rest on these views are estimates: the static IR drop above, the power of 58.2 mW at TT of which 34.5 mW is in the SRAMs
-(``signoff run signoff/tic.toml``, commit ``4a762f4``), the clock arrival at the SRAM clock pins, and the timing of the paths
-into and out of the SRAMs inside the block.
+that rest on these views are estimates: the static IR drop above, the power of 58.1 mW at TT of which 34.5 mW is in the SRAMs
+(``signoff run signoff/tic.toml --record``, commit ``1556dd9``), the clock arrival at the SRAM clock pins, and the timing of the
+paths into and out of the SRAMs inside the block.

@@ -2,7 +2,9 @@ Closure: scan by clock branch, hold margin at FF, outline on the M5 grid
 ======================================================================
 
 Three flow runs followed the passing sign-off of commit ``4a762f4``. Each restarted from the stage whose inputs changed. The
-third is the design of commit ``29b3df9`` (flow) and ``1556dd9`` (views and record).
+first, with the new stitching alone, was stopped during global routing when the outline changed; its clock tree gave the hold
+buffer count after the tree (71 on scan inputs). The third is the design of commit ``29b3df9`` (flow) and ``1556dd9`` (views and
+record).
 
 What changed
 ------------
@@ -13,16 +15,22 @@ in the database, where ``flow/clock_trunk.tcl`` reads it. Inside a branch the ch
 branches follow one another from the north-west, each the nearest to the last one's end. Cutting the 5,855 registers into eight
 chains gives 731 and 7 x 732 flip-flops and 8 shift paths between branches::
 
-    [INFO FLW-0944] branches in chain order: u_fft/u_gate_front/u_icg (344), u_fft/u_gate_middle/u_icg (619), ...
+    [INFO FLW-0944] branches in chain order: u_fft/u_gate_front/u_icg (344), u_fft/u_gate_stage3/u_icg (991), u_fft/u_gate_stage4/u_icg (512), ...
     [INFO FLW-0942] stitched 5855 scan flops into 8 chains of 731, 732, 732, 732, 732, 732, 732, 732, 8 shift paths between clock branches
 
 The die width is rounded to a whole number of sites and of M5 tracks (0.432 um), so that every instance of the row has its north
 and south pins on the chip's M5 grid: 111.888 x 156.87 um (17,552 um², goal at most 17,600).
 
+``make check_floorplan`` on the third run's placement passes (8 chains, 8 shift paths between branches). It fails on a copy
+of the first run's placement with the free groups dealt out in turn, as a stitcher that ignored the branches would leave them::
+
+    scan chains: 2385 shift paths between clock branches
+    FAIL: 2385 shift paths cross between clock branches, more than 16
+
 Second run: skew and scan enable slew
 -------------------------------------
 
-The first run with the new stitching (ECO hold margin raised to 14 ps to cover the reroute's spread) failed two checks.
+The second run (new stitching and outline, ECO hold margin raised to 14 ps to cover the reroute's spread) failed two checks.
 ``make clock_tree`` read 90.4 ps of skew against 80: the tree builder had hung ``u_reset/output_clear`` on a second-level buffer
 (197.7 ps) and the memory buffer of ``u_fft/u_delay64`` sat below three balance pads (288.0 ps). ``signoff run`` failed
 ``electrical``::
