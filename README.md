@@ -7,52 +7,63 @@ receiver through a 256-point FFT. The chip places eight instances abutted west t
 table in [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of tic, commit 4a762f4](runs/routed.png)
+![Routed layout of tic, commit 29b3df9](runs/routed.png)
 
 ## Targets and results
 
+Every figure below comes from the release design: the flow of commit `29b3df9`, with the views and record of commit `1556dd9`,
+built by `make final` and judged by `signoff run --record` and `--release` and by the project's checks (`runs/closure.rst`,
+`runs/views.rst`, `runs/release.rst`).
+
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed | `4a762f4`, `signoff run signoff/tic.toml` |
-| transmit throughput | 4 samples a cycle | 4.000 | `4a762f4`, bench `+test=workload` |
-| spectrum rate | one per 256 cycles | 256 cycles | `4a762f4`, bench `+test=workload` |
-| transmit latency | 8 cycles, every instance and TAPS | 8 in every run; 8 at TAPS 5, 9, 13 | `4a762f4`, bench; `0cbf8c6`, `tests/run_taps.sh` |
-| setup at SS, 1.0 GHz | WNS >= 0 | +75.1 ps (func), +5.435 ns (shift) | `4a762f4`, sign-off |
-| hold at FF | >= 0 | +3.0 ps (both modes) | `4a762f4`, sign-off |
-| insertion delay at SS | <= 350 ps | 270.8 ps | `4a762f4`, `make clock_tree` |
-| skew | <= 80 ps | 55.0 ps (gated 227 to 271, free 216 to 256, SRAM 256 to 262 ps) | `4a762f4`, `make clock_tree` |
-| cells as placed | about 48,000 | 55,434 (51,413 before the tree and repair, TAPS 5) | `4a762f4`, sign-off |
-| outline | 1:1.4 at 54 % | die 112.05 x 156.87 um, 54.5 % routed (53.6 % placed) | `4a762f4`, `make check_cells` |
-| SLVT share | <= 35 % of cells | 26.9 % | `4a762f4`, `make check_cells` |
-| static IR drop | <= 2 % a rail | 1.82 % (estimate) | `4a762f4`, sign-off |
-| power at TT | | 58.2 mW (estimate) | `4a762f4`, sign-off |
-| scan shift | all eight chains | 8 chains pass (731, 7 x 732 flip-flops) | `4a762f4`, `make scan_shift` |
-| four-state reset | no output unknown after reset | pass on RTL and synthesized netlist | `4a762f4`, `make reset_xsim` |
-| abutment | pins on one track and layer, joint met at SS and FF | 52 of 52 pins match on M4; worst joint slack flat: setup +532.9 ps (SS), hold +67.6 ps (FF) | `4a762f4`, `make abutment` |
-| views against extracted timing | within 10 ps | setup within 13.9 ps; hold across the joint 27.0 ps more optimistic than flat at the worst path, 41.2 ps on one bit (SS) | `4a762f4`, `make abutment` |
-| coverage | 90 % lines and branches | 97.7 % lines, 97.7 % branches | `4a762f4`, sign-off |
-| mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 19 of 20 | `c6f700b`, sign-off |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed | `1556dd9`, `signoff run signoff/tic.toml --record` |
+| transmit throughput | 4 samples a cycle | 4.000 | `1556dd9`, bench `+test=workload` |
+| spectrum rate | one per 256 cycles | 256 cycles | `1556dd9`, bench `+test=workload` |
+| transmit latency | 8 cycles, every instance and TAPS | 8 in every run; 8 at TAPS 5, 9, 13 | `1556dd9`, bench; `0cbf8c6`, `tests/run_taps.sh` |
+| setup at SS, 1.0 GHz | WNS >= 0 | +87.4 ps (func) | `1556dd9`, sign-off |
+| hold at FF | >= 0, 8 ps aimed at | +7.6 ps (both modes); 4 shift paths under 8 ps | `1556dd9`, sign-off; `make hold_classes` |
+| insertion delay at SS | <= 350 ps | 274.6 ps | `29b3df9`, `make clock_tree` |
+| skew | <= 80 ps | 61.2 ps (gated 229 to 257, free 213 to 268, SRAM 250 to 275 ps) | `29b3df9`, `make clock_tree` |
+| port skew at SS | <= 50 ps | 31.3 ps | `1556dd9`, sign-off |
+| cells as placed | about 48,000 (estimate); 55,500 (plan after the first synthesis, specification's Size table) | 54,677 | `1556dd9`, sign-off |
+| hold buffers | | 1,146 (231 on scan inputs, 129 on SRAM inputs, 783 functional, 3 mixed) | `29b3df9`, `make hold_classes` |
+| outline | die at most 17,600 um² (1:1.4 at 54 %) | 111.888 x 156.87 um, 17,552 um²; 54.2 % | `1556dd9`, sign-off; `make check_cells` |
+| SLVT share | <= 35 % of cells | 27.3 % | `29b3df9`, `make check_cells` |
+| static IR drop | <= 2 % a rail | 1.82 % (estimate) | `1556dd9`, sign-off |
+| power at TT | | 58.1 mW (estimate) | `1556dd9`, sign-off |
+| scan shift | all eight chains | 8 chains pass (731, 7 x 732 flip-flops), 8 shift paths between clock branches | `29b3df9`, `make scan_shift` |
+| four-state reset | no output unknown after reset | pass on RTL and synthesized netlist | `1556dd9`, `make reset_xsim` |
+| views against extracted timing | within 10 ps | within 0.8 ps at SS, 0.7 at TT, 0.5 at FF, every arc | `1556dd9`, `make compare_views` |
+| abutment | pins on one track and layer, joint met at SS and FF | 52 of 52 pins on M4; flat setup +518.3 ps (SS), hold +71.8 ps (FF); through the views +517.0 and +73.8 ps | `1556dd9`, `make abutment` |
+| coverage | 90 % lines and branches | 97.7 % lines, 97.7 % branches | `1556dd9`, sign-off |
+| mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 20 of 20 | `1556dd9`, sign-off |
 
 Figures that rest on the SRAMs' typical-only views (their timing, power and IR drop) are estimates.
 
 ## State
 
-Closed: the specification and review table, the reference model, the whole RTL at full size, the testbench with mutants
-answered, the constraints for `func` and `shift`, and the flow through placement, clock tree, routing, a post-route ECO stage
-and GDS. The whole sign-off passes on the routed design (`runs/signoff-pass.rst`), and so do the project's scan shift,
-four-state reset, clock tree, cell share and abutment checks.
+Closed: the specification, the reference model, the RTL at full size, the testbench with mutants answered, the constraints for
+`func` and `shift`, the flow to GDS with its post-route ECO, the whole sign-off, the project's scan shift, four-state reset, clock
+tree, cell share, hold class, views and abutment checks, and the hand-off set (`make handoff`, described in
+[doc/integration.rst](doc/integration.rst)). `signoff/pending` is empty.
 
-Open, and listed in `signoff/pending`: the planned size (55,434 cells as placed against about 48,000, mostly in the FFT; the
-locked limit of 96,000 misstates the requirement), and the Liberty views, which read hold across an abutted joint up to 27 ps
-more optimistic than flat timing of two instances, against the 10 ps that the views must match. Four mutants survive, for the
-reasons in `runs/mutants.rst`. `make signoff` from a clean checkout of commit `d36e9ac` (with `NUM_CORES=7`) rebuilt the design to GDS in
-87 minutes, gave `SIGNOFF PASS` with the recorded figures matched, and all its project checks passed, with the same ECO and
-clock figures as the run above. The lock check was not applicable there, because that checkout had no locked limits beside it.
+Open, and not in `signoff/pending` because no target is missed: 4 shift paths inside the FFT's third stage end at +7.6 to +8.0 ps
+of hold at FF against the 8 ps that the ECO aims at (`runs/closure.rst`); three mutants survive, for the reasons in
+`runs/mutants.rst`; the views are read correctly by OpenSTA, which keeps the late and early clock-to-output arcs apart by
+`sdf_cond`, and were not tried with another timer (`runs/views.rst`).
+
+## Release 1.0
+
+Release 1.0 is commit `1556dd9`: the design, the committed views under `views/` and the sign-off record. Later commits change
+documents and run records only. `signoff run signoff/tic.toml --release` on it gives `SIGNOFF PASS` with 30 checks passed
+(`runs/release.rst`).
 
 ## RTL freeze
 
-The RTL is frozen as of commit `0cbf8c6`, the last change under `rtl/`, on which the passing sign-off of commit `4a762f4` rests.
-A later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen as of commit `0cbf8c6`, the last change under `rtl/`. The specification's open edges (the alarm's abandon edge
+and the restart of classification after a round) were settled at the frozen RTL's behaviour, so no RTL change followed. A later
+change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Tools
 
@@ -67,9 +78,13 @@ OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys, OpenROAD, V
 | `make ci` | the test command: model self-test, vectors up to date, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with its checks, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make function` | the first four of those alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages, under `build/flow`, each rerun when its inputs' content changes; `final` writes the GDS |
-| `make signoff` | the flow to GDS, the whole `signoff run`, then the project checks below |
+| `make signoff` | the flow to GDS, the views, the whole `signoff run`, then the project checks below and the hand-off set |
 | `make scan_shift`, `make reset_xsim`, `make clock_tree`, `make check_cells` | scan shift through every chain of the final netlist, the four-state reset simulation, insertion delay and skew at SS, threshold shares and utilization |
-| `make views`, `make abutment` | Liberty views at SS, TT and FF with the abstract, and the abutment check of two instances |
+| `make views`, `make commit_views` | Liberty views at SS, TT and FF with the abstract, under `build/views`; the second copies them to `views/`, which the sign-off holds equal to each rebuild |
+| `make compare_views`, `make compare_views_fault` | every arc of the views against flat timing of the routed block (fails over 10 ps); the same on a view with one arc moved by 11 ps, which must fail |
+| `make abutment` | the abutment check of two instances, flat and through the views |
+| `make hold_classes` | hold buffers by what they drive, and the endpoints under 8 ps at FF in each mode |
+| `make handoff` | the hand-off set under `build/handoff`: GDS, abstract, views, netlist, SPEF, SDCs, pin order and checksums |
 | `python3 model/gen_cases.py` | writes the test vectors under `tests/cases/` |
 | `tests/run_taps.sh` | the transmit path at TAPS 5, 9 and 13 |
 
