@@ -12,8 +12,9 @@ table in [doc/design_review.rst](doc/design_review.rst) and the notes for chip i
 ## Targets and results
 
 Every figure below comes from the release design: the flow of commit `29b3df9`, with the views and record of commit `1556dd9`,
-built by `make final` and judged by `signoff run --record` and `--release` and by the project's checks (`runs/closure.rst`,
-`runs/views.rst`, `runs/release.rst`).
+built by `make final`, judged by `signoff run --record` and `--release` and by the project's checks, and rebuilt and judged
+again with the same figures by `make signoff` from a clean checkout of `1556dd9` (`runs/closure.rst`, `runs/views.rst`,
+`runs/release.rst`).
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
@@ -56,8 +57,9 @@ of hold at FF against the 8 ps that the ECO aims at (`runs/closure.rst`); three 
 ## Release 1.0
 
 Release 1.0 is commit `1556dd9`: the design, the committed views under `views/` and the sign-off record. Later commits change
-documents and run records only. `signoff run signoff/tic.toml --release` on it gives `SIGNOFF PASS` with 30 checks passed
-(`runs/release.rst`).
+documents and run records only. `signoff run signoff/tic.toml --release` on it gives `SIGNOFF PASS` with 30 checks passed,
+and `make signoff` from a clean checkout of it rebuilt the design to GDS in about two hours, gave `SIGNOFF PASS` with the
+recorded figures and the committed views matched, and passed every project check (`runs/release.rst`).
 
 ## RTL freeze
 
