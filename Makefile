@@ -27,7 +27,7 @@ CTS_INPUTS = flow/cts.mk flow/clock_common.tcl flow/clock_trunk.tcl flow/post_ct
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl
 
-.PHONY: synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree check_cells hold_classes views compare_views compare_views_fault commit_views abutment handoff function picture routed_picture early check_floorplan timing clean_flow FORCE
+.PHONY: synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree check_cells hold_classes breakdown views compare_views compare_views_fault commit_views abutment handoff function picture routed_picture early check_floorplan timing clean_flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -187,6 +187,17 @@ hold_classes:
 			TIC_HOLD_ODB=$(HOLD_ODB) TIC_HOLD_SPEF=$(HOLD_SPEF) TIC_HOLD_MODE=$$mode TIC_HOLD_CORNER=FF \
 			TIC_HOLD_MARGIN=8 || exit 1; \
 	done
+
+# cells, area and power by unit, from the synthesis netlist and the routed database, with the
+# workload activity, port loads and SRAM views of a sign-off run of the same database
+BREAKDOWN ?= $(CURDIR)/build/breakdown
+BREAKDOWN_ODB ?= $(RESULTS)/6_final.odb
+BREAKDOWN_SPEF ?= $(RESULTS)/6_final.spef
+BREAKDOWN_SIGNOFF ?= $(SIGNOFF_OUT)/tic
+breakdown:
+	$(PYTHON) scripts/breakdown.py --netlist $(RESULTS)/1_2_yosys.v --odb $(BREAKDOWN_ODB) --spef $(BREAKDOWN_SPEF) \
+		--sdc flow/tic_func.sdc --signoff $(BREAKDOWN_SIGNOFF) --limits signoff/tic.limits.toml \
+		--platform $(FLOW_HOME)/platforms/asap7 --rtl $(RTL_FILES) --out $(BREAKDOWN) --threads 4
 
 # The whole sign-off on the routed design, then the project's own checks. Every step runs
 # even when an earlier one fails, and the target fails if any did.

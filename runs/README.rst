@@ -104,6 +104,7 @@ SRAM timing rests on typical-only views, so every figure here is an estimate.
 The cell count by unit of the latest synthesis is in ``cell_count_synth.rst``, the mutant survivors are in ``mutants.rst``,
 ``placed.png`` shows the placement of the TAPS 5 run, and ``routed.png`` the routed layout of commit ``29b3df9`` as the flow's
 final report draws it (``make routed_picture``). The views and their comparison with flat timing are in ``views.rst``.
+Cells, area and power of release 1.0 by unit, and what can be recovered, are in ``breakdown-1.0.rst`` (``make breakdown``).
 
 .. _first-placement.rst: first-placement.rst
 .. _clock-tree.rst: clock-tree.rst
