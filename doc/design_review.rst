@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and again later with a second set of cases. Each row
 below holds a fault that a worked case showed, its severity, the fix now in the specification, and the testbench run (``+test=``
-name) or flow run that shows it. The cases from the second reading are DR-11 to DR-16.
+name) or flow run that shows it. The cases from the second reading are DR-11 to DR-16. DR-17 to DR-20 are faults of the plan for release 1.1 found before its
+structure was written, and DR-21 to DR-23 come from the review of that structure (specification sections FFT Structure, Clock,
+reset and test, and Floorplan), made by a reader who did not write it.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +112,49 @@ name) or flow run that shows it. The cases from the second reading are DR-11 to 
      - medium
      - Each frame needs its own flag. An unflagged sample after a complete frame breaks the next frame and starts the drain.
      - ``frames``
+   * - DR-17
+     - IR drop on the smaller die comes to 2.05 % after three attempts and is listed as pending, so the release run fails, since
+       nothing may be open at a release.
+     - high
+     - The cell and power aims of release 1.1 are not limits and never enter the pending list. A sign-off target that three
+       attempts miss stays listed, and the release is then delivered as not signed off, with 1.0 the signed-off release.
+     - ``signoff run --release`` (run record Release 1.1)
+   * - DR-18
+     - The new adder text draws the mutants, a survivor there is caught only by an extra bench, CI passes and the release fails.
+     - high
+     - Mutant and coverage bars are met by the locked bench alone, which has no extra bench beside it.
+     - mutants and coverage of the locked bench, in CI and at the release
+   * - DR-19
+     - Clock gates added by synthesis, one small gate below the branch level, push insertion past 350 ps and skew past 80 ps.
+     - high
+     - The 1.1 structure is specified and reviewed before the RTL. The four new gates are ``ICGx4`` at the first branch level, one
+       a branch, 240 to 480 registers each.
+     - ``make clock_tree`` on the routed 1.1 design, gated and free apart
+   * - DR-20
+     - A table folded from ``e = 0`` gives -j as (0, -2047) where the specification has (0, -2048), and a bypass of the multiplier
+       at ``e = 0`` skips the rounding of (2047, 0). The full-scale frames fail.
+     - high
+     - Only the fold's exact rotations are used, the limit is applied last, and ``e = 0`` is an entry of its own.
+       ``scripts/gen_twiddles.py`` fails unless every folded twiddle equals the formula.
+     - ``fft``, ``limits``; ``scripts/gen_twiddles.py``
+   * - DR-21
+     - The fold placed in front of the Booth encoder, with ``position + NEXT`` on the same path, adds about 360 ps to the digit
+       path of twiddle multiplier 1, which had +92 ps at SS in 1.0 (model of the 256-point lookup, SS, ideal clocks).
+     - high
+     - The table is indexed by the input position with the offset folded into its entries, holds Booth digits, and negates by
+       digit sign, so the path is table, swap and sign flip. The 1.1 synthesis gives 280.2 ps of ideal slack at the digits of
+       twiddle multiplier 1, against 267.6 ps in 1.0.
+     - STA of the 1.1 synthesis; setup at SS in the sign-off of release 1.1
+   * - DR-22
+     - The text said that the adder cells feed every next level directly, but each multiplier keeps 344 inverters between adder
+       cells, because half adders are not self-dual.
+     - low
+     - The specification says which links need no inverter.
+     - inverter count of the 1.1 synthesis (review trial)
+   * - DR-23
+     - The macros are placed from the south-west corner at fixed channels, so on a core narrower than 108.7 um the east spectrum
+       bank lies under about 9 of the 65 ``dac_*`` pins, and the text claimed that every macro keeps its place at any die size.
+     - low
+     - The specification states the rule and that those pins route above the bank on M5. ``make check_floorplan`` does not yet
+       test macros under the transmit column's pins.
+     - ``dac_*`` budgets in the sign-off of release 1.1

@@ -230,6 +230,44 @@ order. Each halving keeps the complex magnitude at most that of its larger input
 most 1.0004, so from 14-bit inputs no value exceeds 11,600 in magnitude and 15 bits never overflow. The output approximates the
 DFT divided by 256.
 
+Structure
+~~~~~~~~~
+
+Each butterfly stage holds a butterfly of four halving adders, its delay line and a 30-bit output register, and takes the
+position of its input one advance ahead. Stages 5 to 8 shift their whole delay line at every advance. The lines of stages 3
+and 4 are split into two halves of 16 and 8 words. The word that an advance reads was written exactly ``D`` advances before,
+at a position of the same parity, so the even half holds the words written at even positions, the odd half those at odd
+positions, and each half shifts only at the advances of its own parity, behind a clock gate of its own. The positions of a
+frame follow one another without a gap, so every read inside a frame returns the word that a single line of ``D`` words would
+return. Only words left over from before a frame's first sample can differ, and those are never part of a valid bin.
+
+Each twiddle multiplier has three register stages: the twiddle's radix-4 Booth digits, looked up one advance ahead; the two
+carry-save results of ``I W_r - Q W_i + 1024`` and ``I W_i + Q W_r + 1024``, modulo 2\ :sup:`26`, since the result is bits
+25 to 11; and the rounded 15-bit parts. The 24 Booth rows of the four products enter two trees of 3:2 compressors, with the
+increment of each negative digit in a free bit of the next row and the last two increments beside the rounding constant in the
+thirteenth row. The trees know which bits of their rows are constant. Every level of a tree hands its outputs on inverted,
+which a full adder allows because inverting all three inputs inverts both outputs, so that a full-adder cell of the kit, whose
+outputs are inverted, feeds a full adder of the next level without an inverter. Half adders, where a column holds a constant,
+are not self-dual and keep their inverters. The kit's flip-flops have only an inverted output, so registers that
+feed logic directly (the multipliers' partial sums, the butterflies' output registers, the delay lines) hold their values
+inverted where that saves an inverter: element ``k`` of a delay line holds its word inverted when ``k`` is odd. The butterflies
+of stages 3 to 8 carry with a Brent-Kung adder, the front stages with the faster default.
+
+The tables are folded. A table keeps the exponents 0 to ``N/8`` of the first octant as ``C = floor(2048 cos(2 pi e/N) + 0.5)``
+and ``S = floor(2048 sin(2 pi e/N) + 0.5)``, held as Booth digits. An exponent ``e = q N/4 + r`` (``q`` at most 2, since
+``e < 3N/4``) takes the entry of ``r`` as ``(C, -S)``, or that of ``N/4 - r`` as ``(S, -C)`` when ``r`` lies above ``N/8``,
+and turns it ``q`` times by ``-j``, which maps ``(W_r, W_i)`` to ``(W_i, -W_r)`` exactly. The limit to -2048 and 2047 is
+applied last, so ``e = 0`` gives (2047, 0), ``e = N/4`` gives (0, -2048) and ``e = N/2`` gives (-2048, 0), as the formula
+above does; the limited entry of ``e = 0`` is an entry of its own. A swap exchanges the digit columns, and a negation flips the
+sign of every digit, since the digits of ``-W`` are the negated digits of ``W``. No rounding tie arises, so a negated entry
+equals the rounded negative value. The table is indexed by the input position, one advance ahead, so it needs no adder.
+``scripts/gen_twiddles.py`` writes the tables and fails unless the folded twiddle of every position and of every exponent
+below ``3N/4`` equals the formula.
+
+Complex products with three real multipliers (``W_r (I + Q) - Q (W_r + W_i)`` and ``W_r (I + Q) + I (W_i - W_r)``, exact
+and so bit for bit the same) were sized on the synthesis of release 1.0 and not taken: the shared product enters both trees,
+which then hold more full adders than the four products with their constant bits known (run record Breakdown of release 1.0).
+
 Frame timing
 ~~~~~~~~~~~~
 
@@ -364,9 +402,9 @@ Clock, reset and test
      - at most 80 ps over every sink
      - clock script
 
-``clk`` enters at the middle of the south edge. A ``BUFx16f`` at the pin drives the trunk to the gate level, which holds the five
+``clk`` enters at the middle of the south edge. A ``BUFx16f`` at the pin drives the trunk to the gate level, which holds the seven
 clock gates and four free-branch buffers (``BUFx4``, close to an ``ICGx4`` in drive). The free registers are split by position
-into four groups of equal count, so that each of the nine branches holds 344 to 991 registers and is built below its gate-level
+into four groups of equal count, so that each of the eleven branches holds 240 to 760 registers and is built below its gate-level
 cell by the tree builder alone, with ``BUFx8`` and ``BUFx12`` in clusters of up to 20 registers. Buffers in front of the faster
 branches then bring the median arrival of every branch to that of the slowest. The SRAM clock pins are taken off the net before
 the tree is built, and each SRAM then gets a ``BUFx8`` beside its pins, fed from the net above the nearest register leaf, so that
@@ -375,8 +413,12 @@ it sees as many stages as the registers. Clock wires route on M5 to M7. The inse
 the 350 ps target. Insertion and skew are measured at SS without the on-chip variation derates, over every register and SRAM
 clock pin, with gated, free and SRAM arrivals reported apart (``make clock_tree``).
 
-Clock gates (``ICGx4_ASAP7_75t_L``, behind ``tic_clock_gate``) sit at the first branch level. The FFT's advance enable is
-replicated to one gate for each branch. Registers under an enable of fewer than 32 bits use a data enable. The gates' test enable
+Clock gates (``ICGx4_ASAP7_75t_L``, behind ``tic_clock_gate``) sit at the first branch level, one gate a branch. The FFT's
+advance enable is replicated to the gates of the front (stages 1 and 2, twiddle multiplier 1, and the position and output
+registers of stage 3), the middle (stage 4's position and output registers, twiddle multiplier 2, stages 5 and 6) and the back
+(twiddle multiplier 3, stages 7 and 8, the bin position). The four halves of the delay lines of stages 3 and 4 (480, 480, 240 and
+240 registers) each have a gate whose enable is the advance at a position of that half's parity. Registers under an enable of
+fewer than 32 bits use a data enable. The gates' test enable
 is ``scan_en``. While the reset tree is asserted every gate is open.
 
 ``rst_n`` is registered at the pin by ``tic_reset`` and passes two further register stages to the control registers, so the
@@ -490,7 +532,13 @@ and the second lookahead cycle then replaces one arithmetic stage.
 Floorplan
 ---------
 
-The outline is a rectangle, width to height 1:1.4, at 54 % starting utilization, recomputed from the first synthesis.
+The outline is a rectangle, width to height 1:1.4, at 54 % starting utilization of the synthesized cells and macros, with each
+flip-flop counted at the area of its scan replacement. The width is a whole number of sites and of M5 tracks (0.432 um steps),
+so that the eight abutted instances see one M5 grid, and the height a whole number of rows. The outline is derived again from
+each synthesis of a frozen RTL. Pins, grid and clock entry are placed by query relative to the die, and the macros from the
+south-west core corner with channels of 15 um, so the transmit column's south pins start above the east edge of the second
+spectrum bank once the core is narrower than 108.7 um. Their wires leave on M5, above the bank, and the ``dac_*`` budgets are
+timed with those wires. The west and east pins sit at identical offsets from the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -519,56 +567,69 @@ Size
 ----
 
 The first estimate, about 48,000 cells as placed, was corrected by the first synthesis of the frozen RTL at ``TAPS`` = 5, the
-lowest accepted value. The FFT came to 26,552 cells against the 16,000 estimated, mostly in its three twiddle multipliers and
-the registered delay lines of stages 3 to 8. Because ``TAPS`` cannot go lower, the count cannot come nearer 48,000 without
-cutting function, so the planned size is 55,500 cells as placed.
+lowest accepted value: release 1.0 came to 53,641 cells at synthesis and 54,677 as placed. The FFT took 26,552 of them against
+the 16,000 estimated. Release 1.1 recovers most of that in the FFT alone, with function, latency and throughput unchanged: the
+compressor trees know their constant inputs and alternate polarity, the twiddle tables are folded, registers that feed logic
+hold their values inverted, the FFT's adders use the kit's full and half adder cells, and the delay lines of stages 3 and 4 are
+split (section FFT). Synthesis maps adder cells only in the FFT's modules (``TIC_ADDER_MODULES``), because elsewhere their
+ripple carries slowed the long adders of ``tic_update``, ``tic_power`` and ``tic_tx`` by up to 280 ps at SS, and it no longer
+keeps the compressor module apart from the multiplier that uses it (``TIC_FLAT_MODULES``). Every other unit is unchanged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 12 12 30
+   :widths: 34 12 12 12 12 18
 
    * - Item
      - Estimate
-     - First result
-     - Plan
+     - 1.0
+     - 1.1 synthesis
+     - 1.1 plan
      - Basis
    * - ``tic_tx`` with ``tic_diff`` and four ``tic_lane``
      - 16,000
      - 12,427
-     - 12,500
-     - 5 taps (the estimate assumed 9)
+     - 12,359
+     - 12,400
+     - 5 taps
    * - ``tic_fft``
      - 16,000
      - 26,552
-     - 26,600
+     - 15,945
+     - 16,000
      - 
    * - ``tic_obs_port``, ``tic_packet_port``, ``tic_registers``
      - 4,300
      - 5,205
+     - 5,246
      - 5,200
      - 
    * - ``tic_power``, ``tic_classifier``, ``tic_update``
      - 7,000
      - 9,423
-     - 9,400
+     - 9,698
+     - 9,700
      - 
    * - ``tic_reset``, clock gates, SRAM wrappers, top level
      - 400
      - 34
+     - 36
      - 100
-     - 
+     - seven clock gates
    * - placement, clock tree and repair
      - 4,300
-     - 1,793
-     - 1,700
-     - taps, tree, hold and port buffers, less the cells that placement removes
+     - 1,036
+     - 
+     - 1,300
+     - taps excluded; hold, port and tree buffers, less removed buffers
    * - total
      - 48,000
-     - 55,434
-     - 55,500
+     - 54,677
+     - 43,284
+     - 44,700
      - as placed
 
-The first result of each unit is the cell count of ``make synth`` at commit ``a5650a5`` on the frozen RTL, 53,641 cells in
-all. The last item is the difference between that count and the 55,434 cells of the block placed and routed for the sign-off
-run of commit ``4a762f4``. The differentiator costs about 2,100 cells a tap pair (run record First synthesis and placement,
-``TAPS`` 9 against 5). The cell limit of the sign-off configuration (96,000) is a ceiling for synthesis, not the planned size.
+The 1.0 column gives ``make synth`` at commit ``a5650a5`` by unit and the block as placed for release 1.0 (commit ``1556dd9``,
+run record Breakdown of release 1.0). The 1.1 synthesis column is ``make synth`` on the frozen RTL of release 1.1; units outside
+the FFT differ from 1.0 by up to 241 cells only because the project's synthesis script maps them in another order. The
+differentiator costs about 2,100 cells a tap pair. The cell limit of the sign-off configuration (96,000) is a ceiling for
+synthesis, not the planned size.
