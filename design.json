@@ -12,6 +12,7 @@
     "rtl/tic_fft_butterfly.v",
     "rtl/tic_fft_carry_save.v",
     "rtl/tic_fft_stage.v",
+    "rtl/tic_fft_split_stage.v",
     "rtl/tic_fft_memory_stage.v",
     "rtl/tic_fft_twiddle.v",
     "rtl/tic_fft_twiddles.v",

@@ -5,9 +5,13 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# adders left to ABC
+# The project's own script, so that adder cells go only where the paths have room.
+export SYNTH_SCRIPT = $(TIC_ROOT)/flow/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
+export TIC_ADDER_MAP_FILE = $(PLATFORM_DIR)/yoSys/cells_adders_L.v
+export TIC_ADDER_MODULES = *tic_fft*
+export TIC_FLAT_MODULES = *tic_fft_carry_save*
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 

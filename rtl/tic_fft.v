@@ -24,14 +24,22 @@ module tic_fft (
     localparam [7:0] LAST_BIN_POSITION = 8'd11;
     localparam [7:0] BIN_OFFSET = 8'd244;
 
+    wire stage3_odd;
+    wire stage4_odd;
     wire gate_enable = fft_advance | gate_open;
+    wire stage3_even_enable = (fft_advance & ~stage3_odd) | gate_open;
+    wire stage3_odd_enable = (fft_advance & stage3_odd) | gate_open;
+    wire stage4_even_enable = (fft_advance & ~stage4_odd) | gate_open;
+    wire stage4_odd_enable = (fft_advance & stage4_odd) | gate_open;
     wire front_clk;
-    wire stage3_clk;
-    wire stage4_clk;
+    wire stage3_even_clk;
+    wire stage3_odd_clk;
+    wire stage4_even_clk;
+    wire stage4_odd_clk;
     wire middle_clk;
     wire back_clk;
 
-    // one gate for each branch of the advance clock
+    // one gate for each branch of the advance clock, and one for each half of the lines of stages 3 and 4
     tic_clock_gate u_gate_front (
         .clk(clk),
         .enable(gate_enable),
@@ -39,18 +47,32 @@ module tic_fft (
         .gated_clk(front_clk)
     );
 
-    tic_clock_gate u_gate_stage3 (
+    tic_clock_gate u_gate_stage3_even (
         .clk(clk),
-        .enable(gate_enable),
+        .enable(stage3_even_enable),
         .test_enable(scan_en),
-        .gated_clk(stage3_clk)
+        .gated_clk(stage3_even_clk)
     );
 
-    tic_clock_gate u_gate_stage4 (
+    tic_clock_gate u_gate_stage3_odd (
         .clk(clk),
-        .enable(gate_enable),
+        .enable(stage3_odd_enable),
         .test_enable(scan_en),
-        .gated_clk(stage4_clk)
+        .gated_clk(stage3_odd_clk)
+    );
+
+    tic_clock_gate u_gate_stage4_even (
+        .clk(clk),
+        .enable(stage4_even_enable),
+        .test_enable(scan_en),
+        .gated_clk(stage4_even_clk)
+    );
+
+    tic_clock_gate u_gate_stage4_odd (
+        .clk(clk),
+        .enable(stage4_odd_enable),
+        .test_enable(scan_en),
+        .gated_clk(stage4_odd_clk)
     );
 
     tic_clock_gate u_gate_middle (
@@ -175,26 +197,32 @@ module tic_fft (
         .data_out(twiddle1_out)
     );
 
-    // stages 3 to 8, delay lines in registers
-    tic_fft_stage #(
+    // stages 3 to 8, delay lines in registers, those of stages 3 and 4 in two halves
+    tic_fft_split_stage #(
         .DELAY(32),
         .ROTATE(0),
         .OFFSET(196)
     ) u_stage3 (
-        .clk(stage3_clk),
+        .clk(front_clk),
+        .even_clk(stage3_even_clk),
+        .odd_clk(stage3_odd_clk),
         .position(fft_position[5:0]),
         .data_in(twiddle1_out),
+        .odd(stage3_odd),
         .data_out(stage3_out)
     );
 
-    tic_fft_stage #(
+    tic_fft_split_stage #(
         .DELAY(16),
         .ROTATE(1),
         .OFFSET(229)
     ) u_stage4 (
-        .clk(stage4_clk),
+        .clk(middle_clk),
+        .even_clk(stage4_even_clk),
+        .odd_clk(stage4_odd_clk),
         .position(fft_position[5:0]),
         .data_in(stage3_out),
+        .odd(stage4_odd),
         .data_out(stage4_out)
     );
 

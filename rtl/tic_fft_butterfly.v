@@ -1,14 +1,43 @@
-module tic_fft_butterfly (
+module tic_fft_butterfly #(
+    parameter COMPACT = 0
+) (
     input [29:0] delayed,
     input [29:0] incoming,
     input combine,
     input rotate,
-    output [29:0] forward,
+    output [29:0] inverted_forward,
     output [29:0] feedback
 );
 
     // (a + y + k + 1) / 2 rounded down, with k the increment of an inverted operand. The three operands pass a carry-save
     // layer first, so the carry chain is a plain two-operand adder.
+    // Brent-Kung carries, for stages whose paths have room for its three extra levels
+    function [15:0] compact_sum;
+        input [15:0] x;
+        input [15:0] y;
+        reg [15:0] propagate;
+        reg [15:0] generated;
+        integer distance;
+        integer i;
+        begin
+            propagate = x ^ y;
+            generated = x & y;
+            for (distance = 1; distance < 16; distance = distance * 2) begin
+                for (i = 2 * distance - 1; i < 16; i = i + 2 * distance) begin
+                    generated[i] = generated[i] | (propagate[i] & generated[i-distance]);
+                    propagate[i] = propagate[i] & propagate[i-distance];
+                end
+            end
+            for (distance = 4; distance > 0; distance = distance / 2) begin
+                for (i = 3 * distance - 1; i < 16; i = i + 2 * distance) begin
+                    generated[i] = generated[i] | (propagate[i] & generated[i-distance]);
+                    propagate[i] = propagate[i] & propagate[i-distance];
+                end
+            end
+            compact_sum = x ^ y ^ {generated[14:0], 1'b0};
+        end
+    endfunction
+
     function [14:0] halved;
         input [15:0] a;
         input [15:0] y;
@@ -23,7 +52,7 @@ module tic_fft_butterfly (
             increment = inverted ? 16'd2 : 16'd1;
             first = a ^ y ^ increment;
             second = {(a[14:0] & y[14:0]) | (a[14:0] & increment[14:0]) | (y[14:0] & increment[14:0]), 1'b0};
-            total = first + second;
+            total = COMPACT != 0 ? compact_sum(first, second) : first + second;
             halved = total[15:1];
         end
     endfunction
@@ -43,7 +72,8 @@ module tic_fft_butterfly (
     wire [14:0] difference_i = halved(delayed_i, ~sum_operand_i, 1'b1);
     wire [14:0] difference_q = halved(delayed_q, difference_operand_q, ~rotate);
 
-    assign forward = combine ? {sum_i, sum_q} : delayed;
+    // forward leaves inverted for the output register, whose flip-flops have only an inverted output
+    assign inverted_forward = ~(combine ? {sum_i, sum_q} : delayed);
     assign feedback = combine ? {difference_i, difference_q} : incoming;
 
 endmodule

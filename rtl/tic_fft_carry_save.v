@@ -1,6 +1,9 @@
 module tic_fft_carry_save #(
     parameter ROWS = 15,
-    parameter WIDTH = 28
+    parameter WIDTH = 28,
+    parameter [ROWS*WIDTH-1:0] LIVE = {ROWS*WIDTH{1'b1}},
+    parameter [ROWS*WIDTH-1:0] FIXED = {ROWS*WIDTH{1'b0}},
+    parameter INVERTED = 0
 ) (
     input [ROWS*WIDTH-1:0] rows,
     output [WIDTH-1:0] sum,
@@ -54,8 +57,11 @@ module tic_fft_carry_save #(
 
     wire [(LAST+2)*WIDTH-1:0] stack;
 
-    assign stack[ROWS*WIDTH-1:0] = rows;
+    // Bits outside LIVE take their value from FIXED, so that the adders see the constant bits of the rows.
+    assign stack[ROWS*WIDTH-1:0] = (rows & LIVE) | (FIXED & ~LIVE);
 
+    // Each level hands on its outputs inverted, which the full adder allows because it is
+    // self-dual. The adder cells have inverted outputs, so no inverter is left between levels.
     genvar level;
     genvar group;
     generate
@@ -63,6 +69,7 @@ module tic_fft_carry_save #(
             localparam INPUTS = level_rows(level);
             localparam BASE = level_base(level);
             localparam NEXT = level_base(level + 1);
+            localparam [0:0] FILL = (level % 2 == 0) ? 1'b1 : 1'b0;
 
             for (group = 0; group < INPUTS / 3; group = group + 1) begin : g_group
                 wire [WIDTH-1:0] a = stack[(BASE+3*group)*WIDTH +: WIDTH];
@@ -72,17 +79,20 @@ module tic_fft_carry_save #(
                 wire [WIDTH-1:0] majority = (a & b) | (a & c) | (b & c);
                 /* verilator lint_on UNUSEDSIGNAL */
 
-                assign stack[(NEXT+2*group)*WIDTH +: WIDTH] = a ^ b ^ c;
-                assign stack[(NEXT+2*group+1)*WIDTH +: WIDTH] = {majority[WIDTH-2:0], 1'b0};
+                assign stack[(NEXT+2*group)*WIDTH +: WIDTH] = ~(a ^ b ^ c);
+                assign stack[(NEXT+2*group+1)*WIDTH +: WIDTH] = {~majority[WIDTH-2:0], FILL};
             end
 
             for (group = 0; group < INPUTS % 3; group = group + 1) begin : g_pass
-                assign stack[(NEXT+2*(INPUTS/3)+group)*WIDTH +: WIDTH] = stack[(BASE+3*(INPUTS/3)+group)*WIDTH +: WIDTH];
+                assign stack[(NEXT+2*(INPUTS/3)+group)*WIDTH +: WIDTH] = ~stack[(BASE+3*(INPUTS/3)+group)*WIDTH +: WIDTH];
             end
         end
     endgenerate
 
-    assign sum = stack[LAST*WIDTH +: WIDTH];
-    assign carry = stack[(LAST+1)*WIDTH +: WIDTH];
+    // INVERTED asks for both outputs inverted, which costs nothing when the level count is odd
+    localparam [WIDTH-1:0] OUTPUT_POLARITY = (LEVELS % 2 == INVERTED) ? {WIDTH{1'b0}} : {WIDTH{1'b1}};
+
+    assign sum = stack[LAST*WIDTH +: WIDTH] ^ OUTPUT_POLARITY;
+    assign carry = stack[(LAST+1)*WIDTH +: WIDTH] ^ OUTPUT_POLARITY;
 
 endmodule

@@ -11,7 +11,7 @@ module tic_fft_memory_stage #(
     input advance,
     input [WIDTH-1:0] position,
     input [29:0] data_in,
-    output reg [29:0] data_out,
+    output [29:0] data_out,
     output memory_read_enable,
     output reg [ADDRESS-1:0] memory_read_address,
     input [29:0] memory_read_data,
@@ -27,7 +27,7 @@ module tic_fft_memory_stage #(
 
     wire [WIDTH-1:0] stage_position;
     wire [29:0] delayed;
-    wire [29:0] forward;
+    wire [29:0] inverted_forward;
     wire [29:0] feedback;
 
     // position of data_in
@@ -83,13 +83,17 @@ module tic_fft_memory_stage #(
         .incoming(data_in),
         .combine(stage_position[SPAN]),
         .rotate(ROTATE != 0 ? stage_position[WIDTH-1] : 1'b0),
-        .forward(forward),
+        .inverted_forward(inverted_forward),
         .feedback(feedback)
     );
 
+    reg [29:0] inverted_out;
+
     always @(posedge stage_clk) begin
-        data_out <= forward;
+        inverted_out <= inverted_forward;
         memory_write_data <= feedback;
     end
+
+    assign data_out = ~inverted_out;
 
 endmodule

@@ -7,7 +7,7 @@ module tic_fft_stage #(
     input clk,
     input [WIDTH-1:0] position,
     input [29:0] data_in,
-    output reg [29:0] data_out
+    output [29:0] data_out
 );
 
     localparam SPAN = $clog2(DELAY);
@@ -17,7 +17,8 @@ module tic_fft_stage #(
     reg [WIDTH-1:0] stage_position;
     reg [30*DELAY-1:0] line;
 
-    wire [29:0] forward;
+    wire [29:0] delayed = line[30*DELAY-1 -: 30] ^ {30{DELAY % 2 == 0}};
+    wire [29:0] inverted_forward;
     wire [29:0] feedback;
 
     // position of data_in, loaded one advance ahead
@@ -25,20 +26,27 @@ module tic_fft_stage #(
         stage_position <= position + NEXT;
     end
 
-    tic_fft_butterfly u_butterfly (
-        .delayed(line[30*DELAY-1 -: 30]),
+    tic_fft_butterfly #(
+        .COMPACT(1)
+    ) u_butterfly (
+        .delayed(delayed),
         .incoming(data_in),
         .combine(stage_position[SPAN]),
         .rotate(ROTATE != 0 ? stage_position[WIDTH-1] : 1'b0),
-        .forward(forward),
+        .inverted_forward(inverted_forward),
         .feedback(feedback)
     );
 
+    reg [29:0] inverted_out;
+
     always @(posedge clk) begin
-        data_out <= forward;
+        inverted_out <= inverted_forward;
     end
 
-    // delay line
+    assign data_out = ~inverted_out;
+
+    // The flip-flops have only an inverted output, so the line inverts at every step and needs no inverters.
+    // Element k holds its sample inverted when k is odd.
     generate
         if (DELAY == 1) begin : g_single
             always @(posedge clk) begin
@@ -46,7 +54,7 @@ module tic_fft_stage #(
             end
         end else begin : g_shift
             always @(posedge clk) begin
-                line <= {line[30*DELAY-31:0], feedback};
+                line <= {~line[30*DELAY-31:0], feedback};
             end
         end
     endgenerate

@@ -1,9 +1,15 @@
 #!/usr/bin/env python3
-"""Write rtl/tic_fft_twiddles.v, the twiddle tables of the FFT's three multipliers.
+"""Write rtl/tic_fft_twiddles.v, the folded twiddle tables of the FFT's three multipliers.
 
-Entry p of the table for a block of N elements holds the twiddle of element p, p = uN/2 + wN/4 + n,
-whose exponent is n(u + 2w). Each entry is {W_r, W_i}, 12 bits each, rounded half up and limited to
--2048..2047 as the specification's FFT arithmetic states.
+Element p = uN/2 + wN/4 + n of a block of N elements takes the twiddle of exponent e = n(u + 2w), rounded
+half up and limited to -2048..2047 as the specification's FFT arithmetic states. The table keeps only the
+first octant. With e = qN/4 + r, a twiddle is the octant entry of r, or of N/4 - r with cosine and sine
+swapped, turned by -j q times. Entry k holds the radix-4 digits of -round(2048 cos) and -round(2048 sin)
+of angle 2 pi k / N, which are never positive and fit 12 bits, so every sign that the fold needs is a flip
+of digit signs. Entry N/8 + 1 holds e = 0, whose real part is limited to 2047 and cannot come from entry 0.
+
+Before writing, every position of every size is unfolded as the RTL does it and compared with the
+specification's formula. The script exits non-zero on any mismatch and writes nothing.
 """
 
 import math
@@ -11,56 +17,157 @@ import pathlib
 import sys
 
 SIZES = (256, 64, 16)
+DIGITS = 6
 
 
 def limit(value):
     return min(max(value, -2048), 2047)
 
 
-def scaled(value):
+def rounded(value):
     # a product that lands within rounding noise of a half step would round differently on another host
     fraction = value - math.floor(value)
     if abs(fraction - 0.5) < 1e-6:
         sys.exit(f"twiddle {value} is too close to a rounding step")
-    return limit(math.floor(value + 0.5))
+    return math.floor(value + 0.5)
 
 
 def twiddle(exponent, size):
     angle = 2.0 * math.pi * exponent / size
-    return scaled(2048.0 * math.cos(angle)), scaled(-2048.0 * math.sin(angle))
+    return limit(rounded(2048.0 * math.cos(angle))), limit(rounded(-2048.0 * math.sin(angle)))
 
 
-def table(size):
-    entries = []
-    for position in range(size):
-        u = position // (size // 2)
-        w = (position // (size // 4)) % 2
-        n = position % (size // 4)
-        entries.append(twiddle(n * (u + 2 * w), size))
-    return entries
+def exponent(position, size):
+    u = position // (size // 2)
+    w = (position // (size // 4)) % 2
+    n = position % (size // 4)
+    return n * (u + 2 * w)
 
 
-def verilog():
+def entries(size):
+    octant = []
+    for k in range(size // 8 + 1):
+        angle = 2.0 * math.pi * k / size
+        octant.append((-rounded(2048.0 * math.cos(angle)), -rounded(2048.0 * math.sin(angle))))
+    octant.append((-limit(2048), 0))
+    return octant
+
+
+def fold(e, size):
+    """Entry, exchange and the two negations for exponent e."""
+    if e == 0:
+        return size // 8 + 1, 0, 1, 0
+    quadrant, r = divmod(e, size // 4)
+    entry, swap = (size // 4 - r, 1) if r > size // 8 else (r, 0)
+    return entry, swap ^ (quadrant & 1), int(quadrant == 0), int(quadrant == 2)
+
+
+def booth(value):
+    """Radix-4 digits of a 12-bit two's complement value, least significant first."""
+    bits = value & 0xFFF
+    digits = []
+    previous = 0
+    for k in range(DIGITS):
+        low = (bits >> (2 * k)) & 1
+        high = (bits >> (2 * k + 1)) & 1
+        digits.append(-2 * high + low + previous)
+        previous = high
+    return digits
+
+
+def encode(digits):
+    """{negative, one, two} for each digit, digit 0 in the low bits."""
+    word = 0
+    for k, digit in enumerate(digits):
+        field = (4 if digit < 0 else 0) | (2 if abs(digit) == 1 else 0) | (1 if abs(digit) == 2 else 0)
+        word |= field << (3 * k)
+    return word
+
+
+def decode(word):
+    value = 0
+    for k in range(DIGITS):
+        field = (word >> (3 * k)) & 7
+        magnitude = 1 if field & 2 else 2 if field & 1 else 0
+        value += (-magnitude if field & 4 else magnitude) * 4 ** k
+    return value
+
+
+def unfold(cosine_word, sine_word, exchange, real_negated, imaginary_negated):
+    """The twiddle that tic_fft_twiddle builds from one table output."""
+    real = decode(sine_word if exchange else cosine_word)
+    imaginary = decode(cosine_word if exchange else sine_word)
+    return -real if real_negated else real, -imaginary if imaginary_negated else imaginary
+
+
+def check(tables):
+    failures = []
+    for size, (octant, positions) in tables.items():
+        for position, (entry, *controls) in enumerate(positions):
+            cosine, sine = octant[entry]
+            got = unfold(encode(booth(cosine)), encode(booth(sine)), *controls)
+            e = exponent(position, size)
+            want = twiddle(e, size)
+            if got != want:
+                failures.append(f"N = {size}, position {position}, e = {e}: table gives {got}, formula {want}")
+        for e in range(3 * size // 4):
+            entry, *controls = fold(e, size)
+            cosine, sine = octant[entry]
+            got = unfold(encode(booth(cosine)), encode(booth(sine)), *controls)
+            if got != twiddle(e, size):
+                failures.append(f"N = {size}, e = {e}: fold gives {got}, formula {twiddle(e, size)}")
+    return failures
+
+
+def verilog(tables):
     lines = [
         "// generated by scripts/gen_twiddles.py, do not edit",
         "module tic_fft_twiddles #(",
-        "    parameter SIZE = 256",
+        "    parameter SIZE = 256,",
+        "    parameter NEXT = 0",
         ") (",
-        "    input [$clog2(SIZE)-1:0] index,",
-        "    output reg [23:0] twiddle",
+        "    input [$clog2(SIZE)-1:0] position,",
+        "    output reg [17:0] cosine,",
+        "    output reg [17:0] sine,",
+        "    output reg exchange,",
+        "    output reg real_negated,",
+        "    output reg imaginary_negated",
         ");",
+        "",
+        "    // Element p is looked up at position p - NEXT, one advance before it arrives, so the table needs no adder.",
+        "    localparam BACK = SIZE - NEXT;",
+        "",
+        "    wire [31:0] slot = {{(32 - $clog2(SIZE)){1'b0}}, position};",
         "",
         "    generate",
     ]
     for number, size in enumerate(SIZES):
+        octant, positions = tables[size]
         bits = size.bit_length() - 1
+        entry_bits = (len(octant) - 1).bit_length()
         keyword = "if" if number == 0 else "end else if"
         lines.append(f"        {keyword} (SIZE == {size}) begin : g_{size}")
+        lines.append(f"            reg [{entry_bits - 1}:0] entry;")
+        lines.append("")
         lines.append("            always @(*) begin")
-        lines.append("                case (index)")
-        for position, (real, imaginary) in enumerate(table(size)):
-            word = ((real & 0xFFF) << 12) | (imaginary & 0xFFF)
-            lines.append(f"                    {bits}'d{position}: twiddle = 24'h{word:06x};")
+        lines.append("                case (slot)")
+        for position, (entry, exchange, real_negated, imaginary_negated) in enumerate(positions):
+            label = f"(BACK + {position}) % SIZE" if position < len(positions) - 1 else "default"
+            lines.append(
+                f"                    {label}: {{entry, exchange, real_negated, imaginary_negated}} = "
+                f"{{{entry_bits}'d{entry}, 3'b{exchange}{real_negated}{imaginary_negated}}};"
+            )
+        lines.append("                endcase")
+        lines.append("            end")
+        lines.append("")
+        lines.append("            always @(*) begin")
+        lines.append("                case (entry)")
+        for entry, (cosine, sine) in enumerate(octant):
+            label = f"{entry_bits}'d{entry}" if entry < len(octant) - 1 else "default"
+            lines.append(
+                f"                    {label}: {{cosine, sine}} = "
+                f"{{18'o{encode(booth(cosine)):06o}, 18'o{encode(booth(sine)):06o}}};"
+            )
         lines.append("                endcase")
         lines.append("            end")
     lines += [
@@ -75,9 +182,21 @@ def verilog():
 
 
 def main():
+    tables = {}
+    for size in SIZES:
+        positions = [fold(exponent(position, size), size) for position in range(size)]
+        tables[size] = (entries(size), positions)
+
+    failures = check(tables)
+    if failures:
+        for failure in failures[:20]:
+            print(failure, file=sys.stderr)
+        sys.exit(f"{len(failures)} twiddles differ from the specification")
+
     root = pathlib.Path(__file__).resolve().parent.parent
     target = root / "rtl" / "tic_fft_twiddles.v"
-    target.write_text(verilog())
+    target.write_text(verilog(tables))
+    print(f"{target.relative_to(root)}: {', '.join(f'N = {size}, {len(tables[size][0])} entries' for size in SIZES)}")
 
 
 if __name__ == "__main__":
