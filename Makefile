@@ -19,7 +19,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 # stage inputs, compared by content
-SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk flow/tic_func.sdc
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk flow/synth.tcl flow/tic_func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl \
 	flow/scan_replace.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/check_flow.tcl
@@ -27,7 +27,7 @@ CTS_INPUTS = flow/cts.mk flow/clock_common.tcl flow/clock_trunk.tcl flow/post_ct
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl
 
-.PHONY: synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree check_cells hold_classes breakdown views compare_views compare_views_fault commit_views abutment handoff function picture routed_picture early check_floorplan timing clean_flow FORCE
+.PHONY: synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree insertion_figures check_cells hold_classes breakdown worst_paths views compare_views compare_views_fault commit_views abutment handoff function picture routed_picture early check_floorplan timing clean_flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -173,6 +173,18 @@ clock_tree:
 	$(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree \
 		TIC_CLOCK_ODB=$(CLOCK_ODB) TIC_CLOCK_SPEF=$(CLOCK_SPEF)
 
+# the insertion delay of the views, of make clock_tree and of make handoff, side by side, one session a corner
+INSERTION ?= $(CURDIR)/build/insertion
+INSERTION_ODB ?= $(RESULTS)/6_final.odb
+INSERTION_SPEF ?= $(RESULTS)/6_final.spef
+INSERTION_VIEWS ?= $(CURDIR)/views
+insertion_figures:
+	for corner in SS TT FF; do \
+		$(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/insertion_figures.tcl RUN_LOG_NAME_STEM=insertion_$$corner \
+			TIC_INSERTION_CORNER=$$corner TIC_INSERTION_ODB=$(INSERTION_ODB) TIC_INSERTION_SPEF=$(INSERTION_SPEF) \
+			TIC_INSERTION_VIEW=$(INSERTION_VIEWS)/tic_$$corner.lib TIC_INSERTION_OUT=$(INSERTION) || exit 1; \
+	done
+
 # threshold flavour shares and utilization
 CELLS_ODB ?= $(RESULTS)/6_final.odb
 check_cells:
@@ -198,6 +210,19 @@ breakdown:
 	$(PYTHON) scripts/breakdown.py --netlist $(RESULTS)/1_2_yosys.v --odb $(BREAKDOWN_ODB) --spef $(BREAKDOWN_SPEF) \
 		--sdc flow/tic_func.sdc --signoff $(BREAKDOWN_SIGNOFF) --limits signoff/tic.limits.toml \
 		--platform $(FLOW_HOME)/platforms/asap7 --rtl $(RTL_FILES) --out $(BREAKDOWN) --threads 4
+
+# five worst setup paths at SS and hold paths at FF in func, one session a corner
+PATHS_ODB ?= $(RESULTS)/6_final.odb
+PATHS_SPEF_SS ?= $(RESULTS)/6_final.spef
+PATHS_SPEF_FF ?= $(RESULTS)/6_final.spef
+WORST_PATHS ?= $(CURDIR)/build/worst_paths
+worst_paths:
+	rm -rf $(WORST_PATHS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_SS \
+		TIC_PATHS_ODB=$(PATHS_ODB) TIC_PATHS_SPEF=$(PATHS_SPEF_SS) TIC_PATHS_CORNER=SS TIC_PATHS_OUT=$(WORST_PATHS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_FF \
+		TIC_PATHS_ODB=$(PATHS_ODB) TIC_PATHS_SPEF=$(PATHS_SPEF_FF) TIC_PATHS_CORNER=FF TIC_PATHS_OUT=$(WORST_PATHS)
+	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS) --out $(WORST_PATHS)/worst_paths.rst
 
 # The whole sign-off on the routed design, then the project's own checks. Every step runs
 # even when an earlier one fails, and the target fails if any did.

@@ -103,38 +103,59 @@ is 0.024 um wide and 0.4 um deep. The positions below are those of ``make handof
 Clock
 -----
 
-``clk`` enters on M5 at the middle of the south edge. The views state the insertion delay from the ``clk`` pin to the registers
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` (``make views``, commit ``1556dd9``), with the figures
-below. The registers capture on the rising edge.
+``clk`` enters on M5 at the middle of the south edge, and the registers capture on the rising edge. Three figures of release
+1.0 (commit ``1556dd9``) state the insertion delay of the tree, each measured in its own way on the same routed database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 19 17 15 14 12 8 8 7
 
-   * - Corner
-     - Rise, min (ps)
-     - Rise, max (ps)
-     - Fall, min (ps)
-     - Fall, max (ps)
-   * - SS
-     - 201.27
-     - 254.43
-     - 222.07
-     - 282.44
-   * - TT
-     - 157.51
-     - 191.57
-     - 169.06
-     - 203.45
-   * - FF
-     - 131.83
-     - 157.71
-     - 137.71
-     - 165.51
+   * - Figure
+     - Sinks
+     - Arrival
+     - Driver at ``clk``
+     - Derates
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``max_clock_tree_path`` rise of ``clk`` in the views (``make views``)
+     - 5,855 register clock pins, gated and free
+     - latest, midway between early and late
+     - ideal edge, no slew
+     - 5 %, cancelled by the midway arrival
+     - 254.4
+     - 191.6
+     - 157.7
+   * - insertion delay (``make clock_tree``)
+     - the same and the 7 SRAM clock pins
+     - latest, late
+     - ``BUFx4`` of the SDC, 16.8 ps slew at SS
+     - none
+     - 274.6, estimate
+     - not run
+     - not run
+   * - mean arrival of the hand-off constraints (``make handoff``)
+     - 5,855 register clock pins, gated and free
+     - mean, midway between early and late
+     - ``BUFx4`` of the SDC
+     - 5 %
+     - 241.1
+     - not run
+     - not run
 
-The specification limits the insertion delay to 350 ps at SS. ``make clock_tree``, which counts every register and SRAM clock
-pin at SS without the on-chip variation derates, measures 274.6 ps at most and 61.2 ps of skew, with the SRAM clock pins at
-249.5 to 274.6 ps (commit ``29b3df9``).
+All three count the rising edge, and none counts the five clock gate pins. The SRAMs' 10 % derate lies on no clock path, and
+the SRAM clock arrivals rest on their typical views. Without derates, the latest register's midway arrival from an ideal edge at
+SS is 254.2 ps and its late arrival 258.8 ps, because the early analysis takes the lower end of each pin's capacitance range.
+The ``BUFx4`` moves that late arrival to 267.9 ps, 4.5 ps of it by its load-dependent delay (the timer counts no more of a
+driving cell) and the rest by its slew, and the latest SRAM clock pin is reached at 274.6 ps (``make insertion_figures`` on the
+release 1.0 database).
+
+A chip that times through the views balances each instance with the ``max_clock_tree_path`` rise value, which its timer adds,
+whatever the slew, to the arrival at the ``clk`` pin through the chip's own driver, so the chip must add the block's response to
+that slew itself (at SS 1.4 ps for a slew of 5 ps at ``clk``, 5.8 ps for 20 ps and 17.9 ps for 80 ps, ``make insertion_figures``).
+
+``make clock_tree`` holds its figure to the specification's limit of 350 ps at SS, and it measures 61.2 ps of skew, with the
+SRAM clock pins at 249.5 to 274.6 ps.
 
 Timing through the views
 ------------------------
@@ -156,11 +177,13 @@ credit ends at the ``clk`` pin.
 ``make compare_views`` (commit ``1556dd9``) compares every arc of the three views with flat timing of the routed block at two
 slew conditions and finds them within 0.8 ps at SS, 0.7 ps at TT and 0.5 ps at FF, against the specification's limit of 10 ps.
 
-The port budgets of the interface chapter count from the mean clock arrival at the block's registers, which each view's header
-states as the mean insertion delay from an ideal edge at the ``clk`` pin: 232.6 ps at SS, 179.0 ps at TT and 147.9 ps at FF
-(``make views``, commit ``1556dd9``), and ``make compare_views`` finds the same means in flat timing. The block's SDC
-drives ``clk`` through a ``BUFx4`` cell, and the hand-off constraints and sign-off count its delay in, which puts the same mean
-at 241.1 ps at SS.
+The port budgets of the interface chapter count from the mean clock arrival at the block's registers. Each view's header states
+it from an ideal edge at the ``clk`` pin as 232.6 ps at SS, 179.0 ps at TT and 147.9 ps at FF (``make views``, commit
+``1556dd9``), and ``make compare_views`` finds the same means in flat timing. The hand-off constraints and sign-off drive ``clk``
+through the SDC's ``BUFx4``, which puts the mean at 241.1 ps at SS (``make handoff``, commit ``1556dd9``). Of the 8.5 ps between
+the two, 4.0 ps is the load-dependent delay of the ``BUFx4`` and the rest comes from its 16.8 ps slew at the tree's first stage
+(``make insertion_figures``). The arcs count from the ``clk`` pin at the slew there, so in the chip its own driver takes the
+place of the ``BUFx4``.
 
 Power grid
 ----------
