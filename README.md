@@ -9,6 +9,15 @@ table in [doc/design_review.rst](doc/design_review.rst) and the notes for chip i
 
 ![Routed layout of tic, commit 29b3df9](runs/routed.png)
 
+
+## Release 1.1 (in progress)
+
+The 1.1 RTL is frozen at commit `1f2b0e0`: the FFT's area is recovered with function, latency and throughput unchanged
+(specification, sections FFT Structure and Size; review in `doc/design_review.rst`, DR-17 to DR-23). Synthesis gives 43,284
+cells against 53,641, and the routed candidate 43,565 cells as placed on a die of 104.544 x 146.610 um (15,327 um²), against
+54,677 and 17,552 um² (`runs/release-1.1-candidate.rst`). Its sign-off has not passed yet, so release 1.0 stays the signed-off
+release and its figures below still stand.
+
 ## Targets and results
 
 Every figure below comes from the release design: the flow of commit `29b3df9`, with the views and record of commit `1556dd9`,
