@@ -2,9 +2,13 @@ Release 1.1 candidate
 =====================
 
 The flow of commit ``1f2b0e0`` (``make final``, 8 threads) on the 1.1 RTL and synthesis, with views committed in ``95259d3``.
-These figures come from the flow's own logs and a cell count of ``6_final.odb``. The sign-off of this design had not finished
-when this record was written, so no figure here is signed off, and release 1.0 (commit ``1556dd9``) stays the signed-off
-release.
+The flow figures come from its logs and a cell count of ``6_final.odb``. ``signoff run signoff/tic.toml --record`` on this
+design gave SIGNOFF FAIL with 28 checks passed and one failed: ``electrical`` (port_buffers: ``scan_in[6]`` meets logic with
+no buffer), now in ``signoff/pending``. Setup is +36.1 ps at SS and hold +7.9 ps at FF, clock skew 54.7 ps, IR drop 1.82 %
+(estimate), power 53.0 mW at TT (estimate, SRAMs 34.5 mW), of which the logic and clock tree take 18.5 mW against 23.6 mW
+in 1.0, 21 % less (combinational 6.86, sequential 8.37, clock 3.30 mW). Its figures are in ``runs/signoff.csv``. The design is
+not signed off, and release 1.0 (commit ``1556dd9``) stays the signed-off release. A clean clone of ``bcd7b3d`` built the
+same routed design (43,565 cells, equal ECO slack) at 6 threads.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +59,8 @@ release.
      - 62 min (ECO 29 min)
      - stamps
 
-Not yet run on this design: the sign-off (setup at SS and hold at FF with the sign-off's parasitics, power, IR drop, DRC,
-LVS), ``make clock_tree``, ``make compare_views``, ``make abutment``, ``make handoff``, ``make breakdown`` and
-``make worst_paths``. The power aim (logic and clock tree at TT at least 10 % under 1.0's 23.6 mW) is therefore not measured.
+Not yet run on this design: ``signoff run --release``, ``make signoff`` from a clean checkout to its end, ``make clock_tree``, ``make compare_views``, ``make abutment``, ``make handoff``, ``make breakdown`` and
+``make worst_paths``. The cell aim (at most 50,000 as placed) and the power aim (logic and clock tree at least 10 % under 1.0's) are met.
 
 ECO routing
 -----------
