@@ -27,7 +27,7 @@ CTS_INPUTS = flow/cts.mk flow/clock_common.tcl flow/clock_trunk.tcl flow/post_ct
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl
 
-.PHONY: synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree insertion_figures check_cells hold_classes breakdown worst_paths views compare_views compare_views_fault commit_views abutment handoff function picture routed_picture early check_floorplan timing clean_flow FORCE
+.PHONY: synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree insertion_figures check_cells hold_classes breakdown worst_paths views compare_views compare_views_fault commit_views abutment handoff function picture routed_picture early check_floorplan check_floorplan_fault timing clean_flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -135,6 +135,12 @@ EARLY_OUT ?= $(FLOW_WORK)/early
 check_floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		TIC_CHECK_ODB=$(PLACED_ODB)
+
+# the same check with an M5 obstruction over each macro, which must fail on the dac_* pins above them
+check_floorplan_fault:
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault \
+		TIC_CHECK_ODB=$(PLACED_ODB) TIC_CHECK_FAULT=macro_m5 > $(FLOW_WORK)/check_floorplan_fault.log 2>&1
+	grep -q '^FAIL: dac_.* lies over .*, which blocks M5' $(FLOW_WORK)/check_floorplan_fault.log
 
 early:
 	signoff run signoff/tic.toml --early $(PLACED_ODB) --out $(EARLY_OUT)

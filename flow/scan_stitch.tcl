@@ -9,8 +9,22 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
-# The net a scan input reaches past its port buffer, if it has one.
-proc scan_input_net {name} {
+# A buffer beside a port, placed at its pin and kept inside the core; legalisation moves it.
+proc scan_port_buffer {bterm name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# The net a scan input reaches past its port buffer. Global placement buffers ports ahead
+# of stitching, when the scan inputs still read nothing, so they get their buffer here.
+proc scan_input_net {name chain} {
     set net [port_net $name]
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -18,7 +32,11 @@ proc scan_input_net {name} {
             return [[[$iterm getInst] findITerm Y] getNet]
         }
     }
-    return $net
+    set buffer [scan_port_buffer [[ord::get_db_block] findBTerm $name] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set inner [odb::dbNet_create [ord::get_db_block] "scan_in_buffered_$chain"]
+    [$buffer findITerm Y] connect $inner
+    return $inner
 }
 
 # The input pin that drives a scan output: its port buffer's input, or the port itself.
@@ -201,7 +219,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
-    set previous [scan_input_net "scan_in\[$chain\]"]
+    set previous [scan_input_net "scan_in\[$chain\]" $chain]
     foreach entry $order {
         set inst [lindex $entry 0]
         [$inst findITerm SI] connect $previous
@@ -218,13 +236,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     drop_if_unread $constant
     if {[string match "*dbBTerm" $sink]} {
         # The port buffer went with the tied-off output, so the chain gets a new one.
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
-        set box [[lindex [$sink getBPins] 0] getBBox]
-        set core [$block getCoreArea]
-        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]
-        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        set buffer [scan_port_buffer $sink "scan_out_buffer_$chain"]
         [$buffer findITerm A] connect $previous
         set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
         $sink connect $port_net

@@ -150,6 +150,49 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# transmit pins over the macros (specification, Floorplan): on a narrow core the south
+# dac_* pins reach over the east spectrum bank, and their wires leave on M5 above it, so
+# the macros under them may hold shapes only below M5. TIC_CHECK_FAULT=macro_m5 puts an M5
+# obstruction over each macro first, in memory, to see this part fail.
+set m5_level [[$tech findLayer M5] getRoutingLevel]
+if {[info exists ::env(TIC_CHECK_FAULT)] && $::env(TIC_CHECK_FAULT) eq "macro_m5"} {
+    foreach inst $macros {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block [$tech findLayer M5] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+set over_macros 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match dac_* $name] || [llength [$bterm getBPins]] == 0} continue
+    set x [lindex [pin_place $name] 2]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
+        incr over_macros
+        set blocked {}
+        foreach obstruction [[$inst getMaster] getObstructions] {
+            set layer [$obstruction getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] >= $m5_level} {
+                lappend blocked [$layer getName]
+            }
+        }
+        foreach obstruction [$block getObstructions] {
+            set obs_box [$obstruction getBBox]
+            set layer [$obs_box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] >= $m5_level &&
+                $x >= [$obs_box xMin] && $x <= [$obs_box xMax] &&
+                [$obs_box yMin] < [$box yMax] && [$box yMin] < [$obs_box yMax]} {
+                lappend blocked [$layer getName]
+            }
+        }
+        if {[llength $blocked]} {
+            fail "$name lies over [$inst getName], which blocks [lsort -unique $blocked] under its wire"
+        }
+    }
+}
+puts "transmit pins: $over_macros dac_* pins over macros, whose shapes stay below M5"
+
 # scan: every flop a scan flop, eight chains from scan_in to scan_out
 proc is_buffer {inst} {
     regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
@@ -261,6 +304,7 @@ proc drives_port {inst} {
 set visited [dict create]
 set lengths {}
 set crossings 0
+set branches [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
@@ -287,6 +331,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         if {$previous ne "" && [clock_branch $previous] ne [clock_branch $inst]} {
             incr crossings
         }
+        dict set branches [clock_branch $inst] 1
         set previous $inst
         incr length
         set net [[$inst findITerm QN] getNet]
@@ -304,11 +349,13 @@ if {[tcl::mathfunc::max {*}$lengths] > [tcl::mathfunc::min {*}$lengths] + 1} {
     fail "chains differ by more than one flop: [join $lengths {, }]"
 }
 
-# Nine branches in a row, cut into eight chains, cross at most at the eight boundaries,
-# and each chain's last register may come from the next branch.
-puts "scan chains: $crossings shift paths between clock branches"
-if {$crossings > 16} {
-    fail "$crossings shift paths cross between clock branches, more than 16"
+# The branches in a row (eleven: seven gates and four free groups), cut into eight chains,
+# cross at most at the boundaries between them, and each chain's last register may come
+# from the next branch.
+set crossing_bound [expr {[dict size $branches] - 1 + [llength $lengths]}]
+puts "scan chains: $crossings shift paths between [dict size $branches] clock branches"
+if {$crossings > $crossing_bound} {
+    fail "$crossings shift paths cross between clock branches, more than $crossing_bound"
 }
 
 # routing layers: signals on M2 to M7 over the cells' M1, supplies no higher than M7
