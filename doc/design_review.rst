@@ -155,6 +155,8 @@ reset and test, and Floorplan), made by a reader who did not write it.
      - The macros are placed from the south-west corner at fixed channels, so on a core narrower than 108.7 um the east spectrum
        bank lies under about 9 of the 65 ``dac_*`` pins, and the text claimed that every macro keeps its place at any die size.
      - low
-     - The specification states the rule and that those pins route above the bank on M5. ``make check_floorplan`` does not yet
-       test macros under the transmit column's pins.
-     - ``dac_*`` budgets in the sign-off of release 1.1
+     - The specification states the rule and that those pins route above the bank on M5. ``make check_floorplan`` fails a
+       ``dac_*`` pin over a macro that holds shapes on M5 or above; on the 1.1 floorplan 14 pins lie over the east bank, all
+       clear (the review's estimate was about 9).
+     - ``make check_floorplan`` (``make check_floorplan_fault`` shows it failing), ``dac_*`` budgets in the sign-off of
+       release 1.1
