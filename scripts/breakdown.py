@@ -4,6 +4,7 @@ import gzip
 import hashlib
 import json
 import math
+import importlib.util
 import os
 import re
 import subprocess
@@ -30,7 +31,7 @@ MACROS = ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_128x64", "fakeram
 
 # cells that the flow adds after synthesis, by the name the repair gives them
 HOLD = re.compile(r"^hold\d+$")
-REPAIR = re.compile(r"^(place|wire|load_slew|rebuffer|split|input|output|max_cap|max_length)\d+$|^scan_out_buffer_\d+$")
+REPAIR = re.compile(r"^(place|wire|load_slew|rebuffer|split|input|output|max_cap|max_length)\d+$|^scan_(in|out)_buffer_\d+$")
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 FAR_NAMES = {"functional": "other pins", "memory": "SRAM inputs", "scan": "scan inputs", "port": "ports",
              "mixed": "pins of several kinds"}
@@ -159,6 +160,78 @@ def twiddle_piece(path, leaf, master):
     if FLOP.match(master):
         return "registers"
     return "digits, rows and final adder"
+
+
+def full_twiddle_table(words, pieces, piece_area, sections):
+    def twiddle(exponent, points):
+        real = math.floor(2048 * math.cos(2 * math.pi * exponent / points) + 0.5)
+        imaginary = math.floor(-2048 * math.sin(2 * math.pi * exponent / points) + 0.5)
+        return min(max(real, -2048), 2047), min(max(imaginary, -2048), 2047)
+
+    def folded(exponent, points):
+        # the first eighth of the circle, then a swap and the quadrant's rotation by -j
+        quarter = points // 4
+        quadrant, rest = divmod(exponent % points, quarter)
+        if rest > points // 8:
+            real, imaginary = twiddle(quarter - rest, points)
+            real, imaginary = -imaginary, -real
+        else:
+            real, imaginary = twiddle(rest, points)
+        for _ in range(quadrant):
+            real, imaginary = imaginary, -real
+        return real, imaginary
+
+    rows = []
+    for points in (256, 64, 16):
+        used = sorted({n * (u + 2 * w) for n in range(points // 4) for u in (0, 1) for w in (0, 1)})
+        table_words = set(words[points].values())
+        expected = {(((twiddle(e, points)[0] & 0xFFF) << 12) | (twiddle(e, points)[1] & 0xFFF)) for e in used}
+        if table_words != expected:
+            fail(f"the {points}-point twiddle table holds other words than the specification's twiddles")
+        base = sorted({min(e % (points // 4), points // 4 - e % (points // 4)) for e in used})
+        exceptions = [e for e in used if folded(e, points) != twiddle(e, points)]
+        twiddle_name = {256: "u_twiddle1", 64: "u_twiddle2", 16: "u_twiddle3"}[points]
+        rows.append([twiddle_name, points, len(words[points]), len(table_words), len(base),
+                     ", ".join(f"e = {e}: {twiddle(e, points)} against {folded(e, points)}" for e in exceptions) or "none",
+                     f"{number(pieces[(twiddle_name, 'table')]['cells'])} ({area(piece_area[(twiddle_name, 'table')])})"])
+    sections.append(table(
+        "Twiddle tables", ["Instance", "Points", "Entries", "Distinct words", "Exponents in the first eighth",
+                           "Folded entries that differ", "Cells (um²) at synthesis"], rows,
+        "Entries are indexed by position. The first eighth holds the exponents 0 to N/8 from which every used "
+        "twiddle follows by a swap of its parts and a rotation by -j. The last column but one lists the used "
+        "exponents whose twiddle such a fold would not give exactly, because of the limit at 2047."))
+
+
+def twiddle_table(rtl, pieces, piece_area, sections):
+    """The folded tables: the file must be what scripts/gen_twiddles.py writes, whose check unfolds every
+    position and compares it with the specification's twiddle."""
+    path = next((path for path in rtl if path.name == "tic_fft_twiddles.v"), None)
+    if path is None:
+        fail("tic_fft_twiddles.v is not among the RTL files")
+    generator_path = Path(__file__).resolve().parent / "gen_twiddles.py"
+    spec = importlib.util.spec_from_file_location("gen_twiddles", need(generator_path))
+    generator = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(generator)
+    tables = {}
+    for size in generator.SIZES:
+        positions = [generator.fold(generator.exponent(position, size), size) for position in range(size)]
+        tables[size] = (generator.entries(size), positions)
+    failures = generator.check(tables)
+    if failures:
+        fail(f"{len(failures)} folded twiddles differ from the specification, first: {failures[0]}")
+    if generator.verilog(tables) != path.read_text():
+        fail(f"{path} is not what scripts/gen_twiddles.py writes")
+    rows = []
+    for points in (256, 64, 16):
+        twiddle_name = {256: "u_twiddle1", 64: "u_twiddle2", 16: "u_twiddle3"}[points]
+        rows.append([twiddle_name, points, len(tables[points][0]),
+                     f"{number(pieces[(twiddle_name, 'table')]['cells'])} ({area(piece_area[(twiddle_name, 'table')])})"])
+    sections.append(table(
+        "Twiddle tables", ["Instance", "Points", "Entries", "Cells (um²) at synthesis"], rows,
+        "The tables are folded: each holds the first octant's entries as radix-4 digits, and a position gives an "
+        "entry, a swap and two negations. The breakdown unfolds every position with scripts/gen_twiddles.py, "
+        "compares it with the specification's twiddle, and holds tic_fft_twiddles.v equal to what that script "
+        "writes."))
 
 
 def run(command, env, log):
@@ -617,7 +690,7 @@ def main():
         ["Part", "Synthesis cells", "Area (um²)", "Flip-flops", "Placed cells", "Area (um²)", "Flow buffers",
          "Power (mW)"], rows,
         "A delay line holds the ``line``, ``stage_position`` and ``data_out`` registers of its stage and their "
-        "position adder. Control is the rest of ``tic_fft`` (its own registers and, at synthesis, the five clock "
+        "position adder. Control is the rest of ``tic_fft`` (its own registers and, at synthesis, the clock "
         "gates). Placed figures leave out clock cells, tie cells and the SRAMs."))
 
     pieces = defaultdict(Counter)
@@ -684,46 +757,13 @@ def main():
             match = re.match(r"\s*\d+'d(\d+): twiddle = 24'h([0-9a-f]+);", line)
             if match and size:
                 words[size][int(match.group(1))] = int(match.group(2), 16)
-    if sorted(words) != [16, 64, 256]:
+    if not words:
+        # release 1.1 on: folded tables written by scripts/gen_twiddles.py
+        twiddle_table(rtl, pieces, piece_area, sections)
+    elif sorted(words) != [16, 64, 256]:
         fail("the twiddle tables of 16, 64 and 256 points were not found in the RTL")
-
-    def twiddle(exponent, points):
-        real = math.floor(2048 * math.cos(2 * math.pi * exponent / points) + 0.5)
-        imaginary = math.floor(-2048 * math.sin(2 * math.pi * exponent / points) + 0.5)
-        return min(max(real, -2048), 2047), min(max(imaginary, -2048), 2047)
-
-    def folded(exponent, points):
-        # the first eighth of the circle, then a swap and the quadrant's rotation by -j
-        quarter = points // 4
-        quadrant, rest = divmod(exponent % points, quarter)
-        if rest > points // 8:
-            real, imaginary = twiddle(quarter - rest, points)
-            real, imaginary = -imaginary, -real
-        else:
-            real, imaginary = twiddle(rest, points)
-        for _ in range(quadrant):
-            real, imaginary = imaginary, -real
-        return real, imaginary
-
-    rows = []
-    for points in (256, 64, 16):
-        used = sorted({n * (u + 2 * w) for n in range(points // 4) for u in (0, 1) for w in (0, 1)})
-        table_words = set(words[points].values())
-        expected = {(((twiddle(e, points)[0] & 0xFFF) << 12) | (twiddle(e, points)[1] & 0xFFF)) for e in used}
-        if table_words != expected:
-            fail(f"the {points}-point twiddle table holds other words than the specification's twiddles")
-        base = sorted({min(e % (points // 4), points // 4 - e % (points // 4)) for e in used})
-        exceptions = [e for e in used if folded(e, points) != twiddle(e, points)]
-        twiddle_name = {256: "u_twiddle1", 64: "u_twiddle2", 16: "u_twiddle3"}[points]
-        rows.append([twiddle_name, points, len(words[points]), len(table_words), len(base),
-                     ", ".join(f"e = {e}: {twiddle(e, points)} against {folded(e, points)}" for e in exceptions) or "none",
-                     f"{number(pieces[(twiddle_name, 'table')]['cells'])} ({area(piece_area[(twiddle_name, 'table')])})"])
-    sections.append(table(
-        "Twiddle tables", ["Instance", "Points", "Entries", "Distinct words", "Exponents in the first eighth",
-                           "Folded entries that differ", "Cells (um²) at synthesis"], rows,
-        "Entries are indexed by position. The first eighth holds the exponents 0 to N/8 from which every used "
-        "twiddle follows by a swap of its parts and a rotation by -j. The last column but one lists the used "
-        "exponents whose twiddle such a fold would not give exactly, because of the limit at 2047."))
+    else:
+        full_twiddle_table(words, pieces, piece_area, sections)
 
     # power at TT
     allowance_mw = {}
