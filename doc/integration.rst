@@ -1,10 +1,10 @@
 Integration notes
 =================
 
-``tic`` is a hard macro of 111.888 x 156.87 um. The chip places eight instances in a row above the DACs, one for each transmit
-chain, abutted west to east, and times them through their views and abstract alone. The figures in these notes come from the
-release design, the routed database of the flow of commit ``29b3df9`` with the views committed in ``1556dd9``, and each names
-the run that produced it.
+``tic`` is a hard macro of 104.544 x 146.61 um. The chip places eight instances in a row above the DACs, one for each transmit
+chain, abutted west to east, and times them through their views and abstract alone. The figures in these notes come from
+release 1.1, the routed database of the flow of commit ``140d8c0`` with the views committed in ``3f70743``, and each names the
+run that produced it. What changes for the chip against release 1.0 is listed at the end, under "Changes from release 1.0".
 
 Hand-off set
 ------------
@@ -12,7 +12,7 @@ Hand-off set
 ``make handoff`` collects the set in ``build/handoff`` from the routed database and the views. It leaves no set behind if a file
 is missing, if a flow stage has not run since its inputs last changed, if a file is older than the routed database, or if
 ``rtl/`` or ``flow/`` holds uncommitted changes. The manifest names the last commit that changed ``rtl/`` or ``flow/``, which
-is ``29b3df9`` for the release design. The views and the abstract are also committed under ``views/``, and sign-off holds them
+is ``140d8c0`` for release 1.1. The views and the abstract are also committed under ``views/``, and sign-off holds them
 equal to those that each rebuild writes.
 
 .. list-table::
@@ -41,15 +41,15 @@ equal to those that each rebuild writes.
 The constraint files are written by the timer. It loads the routed database, its parasitics and the SS libraries, reads the
 mode's SDC from ``flow/`` and writes the constraints back with ``write_sdc``, so the files source nothing and call no procedure.
 Their port delays count from the clock arrival at one register clock pin (``-reference_pin``), the register nearest the mean
-arrival. In both files this is ``u_fft/u_stage5/line[154]$_DFF_P_/CLK``, and the mean arrival is 241.1 ps at SS (``make
-handoff``, commit ``1556dd9``), the same mean as the sign-off's ``clocks`` check gives. ``tic_func.sdc`` holds ``scan_en`` at 0.
+arrival. In both files this is ``u_fft/u_stage5/line[217]$_DFF_P_/CLK``, and the mean arrival is 247.4 ps at SS (``make
+handoff``, commit ``3f70743``), the same mean as the sign-off's ``clocks`` check gives. ``tic_func.sdc`` holds ``scan_en`` at 0.
 
 Placement and abutment
 ----------------------
 
 Every instance is placed unmirrored (R0), since a mirrored instance would put its west pins on the east edge. Instances abut at a
-pitch of 111.888 um, the width that ``tic.lef`` states (``make views``, commit ``1556dd9``). The outline is 2,072 placement sites
-wide and 581 rows high (0.054 x 0.270 um sites), and 2,331 M5 tracks wide (0.048 um pitch). Every north and south pin is
+pitch of 104.544 um, the width that ``tic.lef`` states (``make views``, commit ``3f70743``). The outline is 1,936 placement sites
+wide and 543 rows high (0.054 x 0.270 um sites), and 2,178 M5 tracks wide (0.048 um pitch). Every north and south pin is
 centred on one of the block's M5 tracks, the first of which lies 0.012 um from the west edge. Because the pitch is a whole
 number of sites and of tracks, the chip only has to place the westmost instance on its site grid and M5 tracks, which both
 repeat every 0.432 um (8 sites, 9 tracks), and the north and south pins of all eight instances lie on the chip's M5 tracks.
@@ -63,17 +63,20 @@ Each instance's ``instance_id`` is strapped to its chain number. Packets address
 receiver's chain select must use the same numbering.
 
 Every port's minimum delay budget is 0, so each side of an abutted joint meets hold on its own launch and capture. Flat timing of
-two abutted instances (``make abutment``, commit ``1556dd9``) matched 52 of 52 pin pairs on M4 and gave a worst slack across the
-joint of +518.3 ps for setup at SS and +71.8 ps for hold at FF. Timed through the views, the same joint gives a setup slack
-of +517.0 ps and a hold slack of +73.8 ps. The views read hold across the joint up to 2.6 ps more optimistic than flat timing
-(3.8 ps on one bit, at SS).
+two abutted instances (``make abutment``, commit ``3f70743``) matched 52 of 52 pin pairs on M4 and gave a worst slack across the
+joint of +559.4 ps for setup at SS and +71.9 ps for hold at FF. Timed through the views, the same joint gives a setup slack
+of +557.4 ps and a hold slack of +73.7 ps. The views read the worst hold across the joint 3.7 ps more optimistic than flat
+timing at SS and 1.8 ps at FF. On single bits they read up to 27.4 ps more optimistic at SS and 16.9 ps at FF, the most on
+``obs_chain[2]``, whose hold slack is +236.1 ps flat at SS; every arc of the views is within 0.5 ps of flat timing of the block
+alone, and the cause in the joint was not traced. The joint's hold slack through the views, +73.7 ps at FF, exceeds that
+difference several times over.
 
 Pin order
 ---------
 
 ``tic_pins.csv`` lists every signal port with its edge, its layer and the position of its centre along the edge, measured from
 the south-west corner of the die. The edges follow in the order north, east, south, west, each in order of position. Every pin
-is 0.024 um wide and 0.4 um deep. The positions below are those of ``make handoff``, commit ``1556dd9``.
+is 0.024 um wide and 0.4 um deep. The positions below are those of ``make handoff``, commit ``3f70743``.
 
 .. list-table::
    :header-rows: 1
@@ -87,16 +90,16 @@ is 0.024 um wide and 0.4 um deep. The positions below are those of ``make handof
      - M5
      - 86
      - ``rst_n``, ``instance_id[0]`` to ``[2]``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs from chain 0,
-       3.804 to 68.652. ``up_data[0]`` to ``[63]`` and ``up_valid``, 74.124 to 109.452.
+       3.660 to 64.140. ``up_data[0]`` to ``[63]`` and ``up_valid``, 69.228 to 102.108.
    * - south
      - M5
      - 70
-     - ``clk`` at 55.932. ``dac_alarm[0]`` to ``[3]``, 60.876 to 68.940. ``dac_data[0]`` to ``[63]`` and ``dac_valid``, each at
+     - ``clk`` at 52.284. ``dac_alarm[0]`` to ``[3]``, 56.844 to 64.380. ``dac_data[0]`` to ``[63]`` and ``dac_valid``, each at
        the position of its ``up_data`` or ``up_valid`` partner.
    * - west, east
      - M4
      - 52 each
-     - ``obs_data[0]`` at 154.428 down to ``pkt_valid`` at 124.476, in the order ``obs_data``, ``obs_valid``, ``obs_chain``,
+     - ``obs_data[0]`` at 144.156 down to ``pkt_valid`` at 116.268, in the order ``obs_data``, ``obs_valid``, ``obs_chain``,
        ``frame``, ``pkt_data``, ``pkt_start``, ``pkt_end``, ``pkt_valid``. Each ``west_*`` pin is at the height of its
        ``east_*`` partner.
 
@@ -104,7 +107,8 @@ Clock
 -----
 
 ``clk`` enters on M5 at the middle of the south edge, and the registers capture on the rising edge. Three figures of release
-1.0 (commit ``1556dd9``) state the insertion delay of the tree, each measured in its own way on the same routed database.
+1.1 (views of commit ``3f70743``) state the insertion delay of the tree, each measured in its own way on the same routed
+database. ``make insertion_figures`` reproduces all three at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -119,43 +123,45 @@ Clock
      - TT (ps)
      - FF (ps)
    * - ``max_clock_tree_path`` rise of ``clk`` in the views (``make views``)
-     - 5,855 register clock pins, gated and free
+     - 5,743 register clock pins, gated and free
      - latest, midway between early and late
      - ideal edge, no slew
      - 5 %, cancelled by the midway arrival
-     - 254.4
-     - 191.6
-     - 157.7
-   * - insertion delay (``make clock_tree``)
+     - 262.5
+     - 198.8
+     - 162.2
+   * - insertion delay (``make clock_tree`` at SS, ``make insertion_figures`` at TT and FF)
      - the same and the 7 SRAM clock pins
      - latest, late
-     - ``BUFx4`` of the SDC, 16.8 ps slew at SS
+     - ``BUFx4`` of the SDC, 16.2 ps slew at SS
      - none
-     - 274.6, estimate
-     - not run
-     - not run
-   * - mean arrival of the hand-off constraints (``make handoff``)
-     - 5,855 register clock pins, gated and free
+     - 280.0, estimate
+     - 210.0, estimate
+     - 169.7, estimate
+   * - mean arrival of the hand-off constraints (``make handoff`` at SS, ``make insertion_figures`` at TT and FF)
+     - 5,743 register clock pins, gated and free
      - mean, midway between early and late
      - ``BUFx4`` of the SDC
      - 5 %
-     - 241.1
-     - not run
-     - not run
+     - 247.4
+     - 189.8
+     - 156.3
 
-All three count the rising edge, and none counts the five clock gate pins. The SRAMs' 10 % derate lies on no clock path, and
-the SRAM clock arrivals rest on their typical views. Without derates, the latest register's midway arrival from an ideal edge at
-SS is 254.2 ps and its late arrival 258.8 ps, because the early analysis takes the lower end of each pin's capacitance range.
-The ``BUFx4`` moves that late arrival to 267.9 ps, 4.5 ps of it by its load-dependent delay (the timer counts no more of a
-driving cell) and the rest by its slew, and the latest SRAM clock pin is reached at 274.6 ps (``make insertion_figures`` on the
-release 1.0 database).
+All three count the rising edge, and none counts the seven clock gate pins. The SRAMs' 10 % derate lies on no clock path, and
+the SRAM clock arrivals rest on their typical views, so the insertion delay, which the latest SRAM clock pin sets, is an
+estimate at every corner. Without derates, the latest register's midway arrival from an ideal edge at SS is 262.2 ps and its
+late arrival 266.9 ps, because the early analysis takes the lower end of each pin's capacitance range. The ``BUFx4`` moves that
+late arrival to 275.5 ps, 4.1 ps of it by its load-dependent delay (the timer counts no more of a driving cell) and 4.5 ps by
+its slew, and the latest SRAM clock pin (``u_power/u_bank0``) is reached at 280.0 ps (``make insertion_figures``, commit
+``3f70743``).
 
 A chip that times through the views balances each instance with the ``max_clock_tree_path`` rise value, which its timer adds,
 whatever the slew, to the arrival at the ``clk`` pin through the chip's own driver, so the chip must add the block's response to
-that slew itself (at SS 1.4 ps for a slew of 5 ps at ``clk``, 5.8 ps for 20 ps and 17.9 ps for 80 ps, ``make insertion_figures``).
+that slew itself (at SS 1.4 ps for a slew of 5 ps at ``clk``, 5.9 ps for 20 ps and 17.5 ps for 80 ps; at FF 1.2, 4.4 and
+10.3 ps, ``make insertion_figures``).
 
-``make clock_tree`` holds its figure to the specification's limit of 350 ps at SS, and it measures 61.2 ps of skew, with the
-SRAM clock pins at 249.5 to 274.6 ps.
+``make clock_tree`` holds its figure to the specification's limit of 350 ps at SS, and it measures 57.8 ps of skew, with the
+registers at 222.2 to 275.5 ps and the SRAM clock pins at 259.1 to 280.0 ps.
 
 Timing through the views
 ------------------------
@@ -174,14 +180,14 @@ merges arcs with equal pins and conditions would keep only one of them, so the v
 no clock uncertainty, which the chip sets, and no clock path inside the block is shared by two instances, so reconvergence
 credit ends at the ``clk`` pin.
 
-``make compare_views`` (commit ``1556dd9``) compares every arc of the three views with flat timing of the routed block at two
-slew conditions and finds them within 0.8 ps at SS, 0.7 ps at TT and 0.5 ps at FF, against the specification's limit of 10 ps.
+``make compare_views`` (commit ``3f70743``) compares every arc of the three views with flat timing of the routed block at two
+slew conditions and finds them within 0.5 ps at SS, 0.4 ps at TT and 0.3 ps at FF, against the specification's limit of 10 ps.
 
 The port budgets of the interface chapter count from the mean clock arrival at the block's registers. Each view's header states
-it from an ideal edge at the ``clk`` pin as 232.6 ps at SS, 179.0 ps at TT and 147.9 ps at FF (``make views``, commit
-``1556dd9``), and ``make compare_views`` finds the same means in flat timing. The hand-off constraints and sign-off drive ``clk``
-through the SDC's ``BUFx4``, which puts the mean at 241.1 ps at SS (``make handoff``, commit ``1556dd9``). Of the 8.5 ps between
-the two, 4.0 ps is the load-dependent delay of the ``BUFx4`` and the rest comes from its 16.8 ps slew at the tree's first stage
+it from an ideal edge at the ``clk`` pin as 239.4 ps at SS, 184.4 ps at TT and 152.3 ps at FF (``make views``, commit
+``3f70743``), and ``make compare_views`` finds the same means in flat timing. The hand-off constraints and sign-off drive ``clk``
+through the SDC's ``BUFx4``, which puts the mean at 247.4 ps at SS (``make handoff``, commit ``3f70743``). Of the 8.0 ps between
+the two, 3.7 ps is the load-dependent delay of the ``BUFx4`` and the rest comes from its 16.2 ps slew at the tree's first stage
 (``make insertion_figures``). The arcs count from the ``clk`` pin at the slew there, so in the chip its own driver takes the
 place of the ``BUFx4``.
 
@@ -209,25 +215,25 @@ obstructs M1 to M7 over the whole outline, with the straps as pin shapes inside 
      - 0.544
      - 10.8
      - 4.160
-     - 2.151 to 154.719
+     - 2.151 to 144.459
    * - ``VDD``
      - M7
      - 10
      - 0.544
      - 10.8
      - 5.184
-     - 2.151 to 154.719
+     - 2.151 to 144.459
 
 ``flow/pdn.tcl`` sets the M7 straps at a width of 0.544 um, a spacing of 0.48 um and a pitch of 10.8 um, offset 2.0 um from the
 core's west edge at 2.16 um. The table gives them as the routed database and the abstract hold them (``tic.lef``, ``make views``,
-commit ``1556dd9``).
+commit ``3f70743``).
 
 Static IR drop
 --------------
 
 The specification's limit of 2 % a rail is the block's own share, measured from ideal supplies at its M7 straps. The chip's drop
 from its own supplies to the straps adds to it and must fit the chip's share. Sign-off (``signoff run signoff/tic.toml --record``,
-commit ``1556dd9``) gives the drops below, with every SRAM taken at 3 mW.
+commit ``555bc8f``) gives the drops below, with every SRAM taken at 3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -261,13 +267,13 @@ Scan
 ----
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. They shift on ``clk`` at up to 100 MHz with ``scan_en`` high, as
-``tic_shift.sdc`` constrains them. Each chain runs through one clock branch at a time (one of the five gated branches of the FFT
-or one of four groups of ungated registers), so there are 8 shift paths between branches in all (``flow/scan_stitch.tcl``,
-commit ``29b3df9``). Every flip-flop is an ``SDFH`` scan flip-flop with an inverted output, so a chain of an odd number of
+``tic_shift.sdc`` constrains them. Each chain runs through one clock branch at a time (one of the seven gated branches of the FFT
+or one of four groups of ungated registers), so there are 10 shift paths between branches in all (``flow/scan_stitch.tcl``,
+commit ``140d8c0``). Every flip-flop is an ``SDFH`` scan flip-flop with an inverted output, so a chain of an odd number of
 flip-flops inverts. ``scan_out`` has no defined value in functional operation.
 
 The chain lengths follow the stitching of each build. These are those of ``make scan_shift`` on the routed netlist of commit
-``29b3df9``, and the commit in the hand-off set's manifest names the build that a set belongs to.
+``140d8c0``, and the commit in the hand-off set's manifest names the build that a set belongs to.
 
 .. list-table::
    :header-rows: 1
@@ -277,16 +283,72 @@ The chain lengths follow the stitching of each build. These are those of ``make 
      - Flip-flops
      - Inverts
    * - 0
-     - 731
+     - 717
      - yes
    * - 1 to 7
-     - 732 each
+     - 718 each
      - no
 
 Estimates
 ---------
 
 The SRAMs' Liberty views are typical only. The same view serves SS, TT and FF, and timing derates the SRAMs by 10 %. Figures
-that rest on these views are estimates: the static IR drop above, the power of 58.1 mW at TT of which 34.5 mW is in the SRAMs
-(``signoff run signoff/tic.toml --record``, commit ``1556dd9``), the clock arrival at the SRAM clock pins, and the timing of the
+that rest on these views are estimates: the static IR drop above, the power of 53.0 mW at TT of which 34.5 mW is in the SRAMs
+(``signoff run signoff/tic.toml --record``, commit ``555bc8f``), the insertion delay of the tree, the clock arrival at the SRAM clock pins, and the timing of the
 paths into and out of the SRAMs inside the block.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 (commit ``1556dd9``) and release 1.1 have the same ports, pin order, layers, edges, modes and constraints, the same
+function and the same 8-cycle latency. For the chip these change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.0
+     - 1.1
+   * - outline and abutment pitch
+     - 111.888 x 156.87 um (2,072 sites, 581 rows, 2,331 M5 tracks)
+     - 104.544 x 146.61 um (1,936 sites, 543 rows, 2,178 M5 tracks)
+   * - ``clk`` on the south edge
+     - 55.932 um
+     - 52.284 um
+   * - ``dac_alarm[0]`` to ``[3]``
+     - 60.876 to 68.940 um
+     - 56.844 to 64.380 um
+   * - ``up_data``, ``up_valid`` and their ``dac_*`` partners
+     - 74.124 to 109.452 um
+     - 69.228 to 102.108 um
+   * - ``rst_n`` to the last scan pair on the north edge
+     - 3.804 to 68.652 um
+     - 3.660 to 64.140 um
+   * - west and east pins, ``obs_data[0]`` down to ``pkt_valid``
+     - 154.428 to 124.476 um
+     - 144.156 to 116.268 um
+   * - supply straps on M7
+     - 10 a net, y 2.151 to 154.719 um
+     - 10 a net at the same x, y 2.151 to 144.459 um
+   * - views' ``max_clock_tree_path`` rise, SS / TT / FF
+     - 254.4 / 191.6 / 157.7 ps
+     - 262.5 / 198.8 / 162.2 ps
+   * - views' mean clock arrival, SS / TT / FF
+     - 232.6 / 179.0 / 147.9 ps
+     - 239.4 / 184.4 / 152.3 ps
+   * - hand-off mean arrival at SS, reference pin
+     - 241.1 ps, ``u_fft/u_stage5/line[154]``
+     - 247.4 ps, ``u_fft/u_stage5/line[217]``
+   * - insertion delay at SS (estimate, latest SRAM pin)
+     - 274.6 ps
+     - 280.0 ps
+   * - scan chains
+     - 731 and 7 x 732 flip-flops
+     - 717 and 7 x 718 flip-flops
+   * - power at TT (estimate)
+     - 58.1 mW
+     - 53.0 mW
+
+The chip's placement of the eight instances moves with the pitch, and its clock balancing with the views' insertion delays.
+

@@ -100,14 +100,37 @@ SRAM timing rests on typical-only views, so every figure here is an estimate.
      - 0
      - 54,677 cells, 1,146 hold buffers
      - `closure.rst`_
+   * - release 1.1 candidate, RTL of ``1f2b0e0``, commit ``1f2b0e0``
+     - GDS, sign-off FAIL (electrical)
+     - +0.036
+     - 0.000
+     - +0.0079
+     - 0
+     - 0
+     - 43,565 cells, 15,327 um² die
+     - `release-1.1-candidate.rst`_
+   * - release 1.1, scan inputs buffered, commit ``140d8c0``
+     - GDS, SIGNOFF PASS
+     - +0.040
+     - 0.000
+     - +0.0080
+     - 0
+     - 0
+     - 43,517 cells, 1,036 hold buffers
+     - `release-1.1.rst`_
 
 The cell count by unit of the latest synthesis is in ``cell_count_synth.rst``, the mutant survivors are in ``mutants.rst``,
-``placed.png`` shows the placement of the TAPS 5 run, and ``routed.png`` the routed layout of commit ``29b3df9`` as the flow's
-final report draws it (``make routed_picture``). The views and their comparison with flat timing are in ``views.rst``.
-Cells, area and power of release 1.0 by unit, and what can be recovered, are in ``breakdown-1.0.rst`` (``make breakdown``).
+``placed.png`` shows the placement of the TAPS 5 run, and ``routed-1.0.png`` the routed layout of commit ``29b3df9`` as the
+flow's final report draws it (``make routed_picture``). The views and their comparison with flat timing are in ``views.rst``.
+Cells, area and power of release 1.0 by unit, and what can be recovered, are in ``breakdown-1.0.rst`` (``make breakdown``), and
+those of release 1.1 in ``breakdown-1.1.rst``. ``release-1.1.rst`` compares the two releases; ``worst-paths-1.0.rst`` and
+``worst-paths-1.1.rst`` hold their worst paths. ``routed.png`` now shows release 1.1 (commit ``140d8c0``) and ``routed-1.0.png``
+release 1.0.
 
 .. _first-placement.rst: first-placement.rst
 .. _clock-tree.rst: clock-tree.rst
 .. _first-route.rst: first-route.rst
 .. _signoff-pass.rst: signoff-pass.rst
 .. _closure.rst: closure.rst
+.. _release-1.1-candidate.rst: release-1.1-candidate.rst
+.. _release-1.1.rst: release-1.1.rst

@@ -139,7 +139,7 @@ hold_classes``. Power and IR drop rest on the SRAMs' typical-only views and are 
      - 31.3 ps
    * - insertion and skew at SS (``make clock_tree``)
      - 270.8 ps, 55.0 ps
-     - 274.6 ps, 61.2 ps
+     - 274.6 ps (estimate, latest SRAM clock pin), 61.2 ps
    * - clock skew (sign-off)
      - 53.4 ps
      - 53.2 ps
