@@ -314,7 +314,18 @@ Open
 Clean checkout
 --------------
 
-``make signoff`` ran from a clone of the repository laid out beside the locked limits, with an empty ``HOME`` and
-``NUM_CORES=6``. The clone was made at ``140d8c0`` and built the flow to GDS there (``make final``); before ``make signoff`` it
-was brought to ``555bc8f``, whose later commits change only the views, the sign-off record, ``signoff/pending`` and documents,
-which no flow stage reads. Its result is recorded below.
+``make signoff`` ran from a clone of the repository laid out beside the locked limits, with an empty ``HOME``, a ``PATH`` of the
+system folders only and ``NUM_CORES=6``, beside other runs on the same machine. The clone was made at ``140d8c0`` and built the
+flow from synthesis to GDS there (``make final``, 90 min); before ``make signoff`` it was brought to ``555bc8f``, whose later
+commits change only the views, the sign-off record, ``signoff/pending`` and documents, which no flow stage reads, so no stage
+ran again. ``make signoff`` then took 30 min and exited with 0:
+
+- the flow's ECO ended at the same slack as the working build's (setup +26.8 ps, hold +8.0 ps on the flow SDC);
+- ``make views`` wrote views and an abstract byte for byte equal to those committed under ``views/``;
+- ``signoff run signoff/tic.toml`` (``-j 4``): ``SIGNOFF PASS``, 30 checks passed, ``lock`` and ``rebuilt`` among them, and
+  ``record`` with all 19 figures equal to ``runs/signoff.csv``;
+- ``make compare_views``, ``scan_shift``, ``reset_xsim``, ``clock_tree`` (280.0 ps, 57.8 ps), ``check_cells``,
+  ``hold_classes`` (1,036), ``abutment`` and ``handoff`` all passed with the figures of the working build.
+
+The routed databases of the two builds differ in their bytes (sha256 ``6e8a8fd0`` in the clone, ``1202914c`` in the working
+tree), since a database holds the paths of its build; their figures above are equal.
