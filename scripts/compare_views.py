@@ -195,10 +195,14 @@ def read_view(path, corner):
     pins = list(cells[0].find("pin"))
     for bus in cells[0].find("bus"):
         pins += bus.find("pin")
-    arcs, directions, insertion_arcs = {}, {}, set()
+    arcs, directions, capacitances, insertion_arcs = {}, {}, {}, set()
     for pin in pins:
         name = pin.args[0]
         directions[name] = pin.attributes.get("direction", "")
+        try:
+            capacitances[name] = float(pin.attributes.get("capacitance", "0"))
+        except ValueError:
+            raise CheckFailed(f"{path}: {name} has an unread capacitance {pin.attributes.get('capacitance')!r}")
         labels = set()
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type", "")
@@ -231,7 +235,7 @@ def read_view(path, corner):
         raise CheckFailed(f"{path}: no arcs")
     if insertion_arcs != {("clk", "min_clock_tree_path"), ("clk", "max_clock_tree_path")}:
         raise CheckFailed(f"{path}: clk states no minimum and maximum insertion delay ({sorted(insertion_arcs)})")
-    return {"arcs": arcs, "directions": directions, "mean": float(insertion.group(3)),
+    return {"arcs": arcs, "directions": directions, "capacitances": capacitances, "mean": float(insertion.group(3)),
             "nominal": {key: float(library.attributes.get(key, "nan")) for key in ("nom_voltage", "nom_temperature")}}
 
 
@@ -312,7 +316,9 @@ def compare(corner, view, flat, loads):
             if port not in loads:
                 faults.append(f"{corner} {port}: flat timing gives no load")
                 continue
-            values = [arc.at({"clock": clock, "load": loads[port]}) for arc in table]
+            # A timer looks the table up at the load outside plus the view's own pin capacitance.
+            load = loads[port] + view["capacitances"].get(port, 0.0)
+            values = [arc.at({"clock": clock, "load": load}) for arc in table]
             value = CHIP_DERATE[kind] * (max(values) if kind == "max" else min(values))
         else:
             value = table[0].at({"clock": clock, "data": data})

@@ -355,7 +355,9 @@ set header [list \
     "   so the chip derates no check of this cell. Clock-to-output arcs are underated, and the chip's own" \
     "   5 % cell delay derate gives their late and early values. Each output has two of them, the late" \
     "   path's and the early path's, told apart by sdf_cond so that the timer keeps both, and it takes" \
-    "   the later for setup and the earlier for hold. Arcs count from the clk pin, with no uncertainty. */"]
+    "   the later for setup and the earlier for hold. Arcs count from the clk pin, with no uncertainty." \
+    "   Output pins state no capacitance: their tables are indexed by the load outside the block, and" \
+    "   the block's own wire to the pin is already in their delays and transitions. */"]
 set templates [list \
     "  lu_table_template(tic_check) \{" \
     "    variable_1 : related_pin_transition;" \
@@ -378,6 +380,8 @@ set pin ""
 set pin_depth -1
 set templates_placed 0
 set comments 0
+set output_capacitances 0
+set pin_output 0
 foreach line $model {
     set opened [regexp -all {\{} $line]
     set closed [regexp -all {\}} $line]
@@ -410,12 +414,26 @@ foreach line $model {
     if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
         set pin_depth $before
         set pin_arcs [arcs $pin]
+        set pin_output 0
         dict set done $pin 1
     } elseif {$pin ne "" && $depth == $pin_depth} {
         lappend written {*}$pin_arcs
         set pin ""
     }
+    # A timer adds an output pin's capacitance to the load at the pin and looks the tables up at
+    # the sum. The tables were timed with the block's wire in place and the load outside it, so a
+    # capacitance here would count that wire twice (6.8 fF on east_obs_chain[2] in release 1.1).
+    if {$pin ne "" && [regexp {^\s*direction\s*:\s*output\s*;} $line]} {
+        set pin_output 1
+    }
+    if {$pin ne "" && $pin_output && [regexp {^(\s*)capacitance\s*:\s*[-+.0-9eE]+\s*;\s*$} $line -> indent]} {
+        set line "${indent}capacitance : 0;"
+        incr output_capacitances
+    }
     lappend written $line
+}
+if {$output_capacitances != [llength [all_outputs]]} {
+    error "$skeleton: $output_capacitances output pin capacitances set to 0, for [llength [all_outputs]] outputs"
 }
 if {$comments != 1 || !$templates_placed || $depth != 0} {
     error "$skeleton is not laid out as expected ($comments comments, templates $templates_placed, depth $depth)"
