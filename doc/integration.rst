@@ -3,7 +3,7 @@ Integration notes
 
 ``tic`` is a hard macro of 104.544 x 146.61 um. The chip places eight instances in a row above the DACs, one for each transmit
 chain, abutted west to east, and times them through their views and abstract alone. The figures in these notes come from
-release 1.1, the routed database of the flow of commit ``140d8c0`` with the views committed in ``3f70743``, and each names the
+release 1.1, the routed database of the flow of commit ``140d8c0`` with the views committed in ``2968b9f``, and each names the
 run that produced it. What changes for the chip against release 1.0 is listed at the end, under "Changes from release 1.0".
 
 Hand-off set
@@ -42,13 +42,13 @@ The constraint files are written by the timer. It loads the routed database, its
 mode's SDC from ``flow/`` and writes the constraints back with ``write_sdc``, so the files source nothing and call no procedure.
 Their port delays count from the clock arrival at one register clock pin (``-reference_pin``), the register nearest the mean
 arrival. In both files this is ``u_fft/u_stage5/line[217]$_DFF_P_/CLK``, and the mean arrival is 247.4 ps at SS (``make
-handoff``, commit ``3f70743``), the same mean as the sign-off's ``clocks`` check gives. ``tic_func.sdc`` holds ``scan_en`` at 0.
+handoff``, commit ``2968b9f``), the same mean as the sign-off's ``clocks`` check gives. ``tic_func.sdc`` holds ``scan_en`` at 0.
 
 Placement and abutment
 ----------------------
 
 Every instance is placed unmirrored (R0), since a mirrored instance would put its west pins on the east edge. Instances abut at a
-pitch of 104.544 um, the width that ``tic.lef`` states (``make views``, commit ``3f70743``). The outline is 1,936 placement sites
+pitch of 104.544 um, the width that ``tic.lef`` states (``make views``, commit ``2968b9f``). The outline is 1,936 placement sites
 wide and 543 rows high (0.054 x 0.270 um sites), and 2,178 M5 tracks wide (0.048 um pitch). Every north and south pin is
 centred on one of the block's M5 tracks, the first of which lies 0.012 um from the west edge. Because the pitch is a whole
 number of sites and of tracks, the chip only has to place the westmost instance on its site grid and M5 tracks, which both
@@ -63,20 +63,17 @@ Each instance's ``instance_id`` is strapped to its chain number. Packets address
 receiver's chain select must use the same numbering.
 
 Every port's minimum delay budget is 0, so each side of an abutted joint meets hold on its own launch and capture. Flat timing of
-two abutted instances (``make abutment``, commit ``3f70743``) matched 52 of 52 pin pairs on M4 and gave a worst slack across the
+two abutted instances (``make abutment``, commit ``2968b9f``) matched 52 of 52 pin pairs on M4 and gave a worst slack across the
 joint of +559.4 ps for setup at SS and +71.9 ps for hold at FF. Timed through the views, the same joint gives a setup slack
-of +557.4 ps and a hold slack of +73.7 ps. The views read the worst hold across the joint 3.7 ps more optimistic than flat
-timing at SS and 1.8 ps at FF. On single bits they read up to 27.4 ps more optimistic at SS and 16.9 ps at FF, the most on
-``obs_chain[2]``, whose hold slack is +236.1 ps flat at SS; every arc of the views is within 0.5 ps of flat timing of the block
-alone, and the cause in the joint was not traced. The joint's hold slack through the views, +73.7 ps at FF, exceeds that
-difference several times over.
+of +558.4 ps and a hold slack of +72.1 ps. The views read hold across the joint up to 0.7 ps more optimistic than flat timing
+(3.5 ps on one bit, at SS).
 
 Pin order
 ---------
 
 ``tic_pins.csv`` lists every signal port with its edge, its layer and the position of its centre along the edge, measured from
 the south-west corner of the die. The edges follow in the order north, east, south, west, each in order of position. Every pin
-is 0.024 um wide and 0.4 um deep. The positions below are those of ``make handoff``, commit ``3f70743``.
+is 0.024 um wide and 0.4 um deep. The positions below are those of ``make handoff``, commit ``2968b9f``.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +104,7 @@ Clock
 -----
 
 ``clk`` enters on M5 at the middle of the south edge, and the registers capture on the rising edge. Three figures of release
-1.1 (views of commit ``3f70743``) state the insertion delay of the tree, each measured in its own way on the same routed
+1.1 (views of commit ``2968b9f``) state the insertion delay of the tree, each measured in its own way on the same routed
 database. ``make insertion_figures`` reproduces all three at each corner.
 
 .. list-table::
@@ -153,7 +150,7 @@ estimate at every corner. Without derates, the latest register's midway arrival 
 late arrival 266.9 ps, because the early analysis takes the lower end of each pin's capacitance range. The ``BUFx4`` moves that
 late arrival to 275.5 ps, 4.1 ps of it by its load-dependent delay (the timer counts no more of a driving cell) and 4.5 ps by
 its slew, and the latest SRAM clock pin (``u_power/u_bank0``) is reached at 280.0 ps (``make insertion_figures``, commit
-``3f70743``).
+``2968b9f``).
 
 A chip that times through the views balances each instance with the ``max_clock_tree_path`` rise value, which its timer adds,
 whatever the slew, to the arrival at the ``clk`` pin through the chip's own driver, so the chip must add the block's response to
@@ -174,19 +171,20 @@ so the chip's own drivers and loads are timed as they are, and no driving cell o
 The setup and hold arcs already contain the block's derated data and clock paths (5 % on cells and nets, 10 % on the SRAMs).
 The chip must not derate them again, so it sets no ``-cell_check`` derate on ``tic``. The clock-to-output arcs are written
 without a derate, and the chip's own 5 % cell delay derate, early and late, applies to them as to any cell with a view at every
-corner. Each output has a late and an early clock-to-output arc, told apart by their ``sdf_cond`` labels (``late`` and
-``early``), and the timer takes the later one for setup and the earlier one for hold. OpenSTA keeps both arcs. A timer that
+corner. The output pins state no capacitance, since the clock-to-output tables are indexed by the load outside the block and
+already hold the block's own wire to the pin. Each output has a late and an early clock-to-output arc, told apart by their
+``sdf_cond`` labels (``late`` and ``early``), and the timer takes the later one for setup and the earlier one for hold. OpenSTA keeps both arcs. A timer that
 merges arcs with equal pins and conditions would keep only one of them, so the views are meant for OpenSTA. The arcs contain
 no clock uncertainty, which the chip sets, and no clock path inside the block is shared by two instances, so reconvergence
 credit ends at the ``clk`` pin.
 
-``make compare_views`` (commit ``3f70743``) compares every arc of the three views with flat timing of the routed block at two
+``make compare_views`` (commit ``2968b9f``) compares every arc of the three views with flat timing of the routed block at two
 slew conditions and finds them within 0.5 ps at SS, 0.4 ps at TT and 0.3 ps at FF, against the specification's limit of 10 ps.
 
 The port budgets of the interface chapter count from the mean clock arrival at the block's registers. Each view's header states
 it from an ideal edge at the ``clk`` pin as 239.4 ps at SS, 184.4 ps at TT and 152.3 ps at FF (``make views``, commit
-``3f70743``), and ``make compare_views`` finds the same means in flat timing. The hand-off constraints and sign-off drive ``clk``
-through the SDC's ``BUFx4``, which puts the mean at 247.4 ps at SS (``make handoff``, commit ``3f70743``). Of the 8.0 ps between
+``2968b9f``), and ``make compare_views`` finds the same means in flat timing. The hand-off constraints and sign-off drive ``clk``
+through the SDC's ``BUFx4``, which puts the mean at 247.4 ps at SS (``make handoff``, commit ``2968b9f``). Of the 8.0 ps between
 the two, 3.7 ps is the load-dependent delay of the ``BUFx4`` and the rest comes from its 16.2 ps slew at the tree's first stage
 (``make insertion_figures``). The arcs count from the ``clk`` pin at the slew there, so in the chip its own driver takes the
 place of the ``BUFx4``.
@@ -226,14 +224,14 @@ obstructs M1 to M7 over the whole outline, with the straps as pin shapes inside 
 
 ``flow/pdn.tcl`` sets the M7 straps at a width of 0.544 um, a spacing of 0.48 um and a pitch of 10.8 um, offset 2.0 um from the
 core's west edge at 2.16 um. The table gives them as the routed database and the abstract hold them (``tic.lef``, ``make views``,
-commit ``3f70743``).
+commit ``2968b9f``).
 
 Static IR drop
 --------------
 
 The specification's limit of 2 % a rail is the block's own share, measured from ideal supplies at its M7 straps. The chip's drop
 from its own supplies to the straps adds to it and must fit the chip's share. Sign-off (``signoff run signoff/tic.toml --record``,
-commit ``555bc8f``) gives the drops below, with every SRAM taken at 3 mW.
+commit ``2968b9f``) gives the drops below, with every SRAM taken at 3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +292,7 @@ Estimates
 
 The SRAMs' Liberty views are typical only. The same view serves SS, TT and FF, and timing derates the SRAMs by 10 %. Figures
 that rest on these views are estimates: the static IR drop above, the power of 53.0 mW at TT of which 34.5 mW is in the SRAMs
-(``signoff run signoff/tic.toml --record``, commit ``555bc8f``), the insertion delay of the tree, the clock arrival at the SRAM clock pins, and the timing of the
+(``signoff run signoff/tic.toml --record``, commit ``2968b9f``), the insertion delay of the tree, the clock arrival at the SRAM clock pins, and the timing of the
 paths into and out of the SRAMs inside the block.
 
 Changes from release 1.0
@@ -349,6 +347,9 @@ function and the same 8-cycle latency. For the chip these change:
    * - power at TT (estimate)
      - 58.1 mW
      - 53.0 mW
+   * - output pin capacitance in the views
+     - up to 1.35 fF (``dac_data[0]``), which the timer adds to a load that the tables already count
+     - 0 on every output
 
 The chip's placement of the eight instances moves with the pitch, and its clock balancing with the views' insertion delays.
 

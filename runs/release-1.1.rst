@@ -1,11 +1,12 @@
 Release 1.1
 ===========
 
-Release 1.1 is the RTL frozen at commit ``1f2b0e0`` built by the flow of commit ``140d8c0`` (``make final``, 8 threads), with
-the hand-off views committed in ``3f70743`` and the sign-off record in ``555bc8f``. It recovers area and power in the FFT with
+Release 1.1 is commit ``2968b9f``: the RTL frozen at commit ``1f2b0e0`` built by the flow of commit ``140d8c0`` (``make
+final``, 8 threads), with the hand-off views committed in ``2968b9f`` and the sign-off record of ``555bc8f``. It recovers area and power in the FFT with
 function, latency and throughput unchanged (specification, sections FFT Structure and Size), on an outline derived again from
 the new synthesis. Against the 1.1 candidate (``release-1.1-candidate.rst``) the only change is a port buffer on each scan
-input (``flow/scan_stitch.tcl``), which closes the electrical item that the candidate missed.
+input (``flow/scan_stitch.tcl``), which closes the electrical item that the candidate missed. The views were then written
+again with no capacitance on their output pins (see "Views" below).
 
 Sign-off
 --------
@@ -16,11 +17,11 @@ Sign-off
 
    * - Run
      - Result
-   * - ``signoff run signoff/tic.toml --record`` (``555bc8f``, 8 threads)
+   * - ``signoff run signoff/tic.toml --record`` (``555bc8f`` and again on ``2968b9f``, 8 threads)
      - ``SIGNOFF PASS``, 29 checks passed; not applicable: frozen, antenna, levels, faults, record. The record is
-       ``runs/signoff.csv``. A first ``--record`` run failed only the pending row of ``port_buffers``, whose item now passed;
-       the row was then removed.
-   * - ``signoff run signoff/tic.toml --release`` (``555bc8f``, 8 threads)
+       ``runs/signoff.csv``; the run on ``2968b9f`` wrote it again unchanged. A first ``--record`` run failed only the
+       pending row of ``port_buffers``, whose item now passed; the row was then removed.
+   * - ``signoff run signoff/tic.toml --release`` (``555bc8f`` and again on ``2968b9f``, 8 threads)
      - ``SIGNOFF PASS``, 30 checks passed, release bars applied, pending list empty; not applicable: frozen, antenna,
        levels, faults
    * - locked bench alone (in the ``--release`` run)
@@ -291,25 +292,58 @@ Run in the working tree on the routed design of ``140d8c0``, each alone, in this
      - pass: 8 chains (717, 7 x 718)
    * - ``make reset_xsim``
      - pass on RTL and synthesized netlist
-   * - ``make compare_views``
+   * - ``make compare_views`` (views of ``2968b9f``)
      - pass: 6,192 figures of 3,096 arcs within 10 ps; every arc within 0.5 ps at SS, 0.4 ps at TT, 0.3 ps at FF
    * - ``make compare_views_fault``
      - fails as it must on the moved arc
-   * - ``make abutment``
-     - pass: 52 of 52 pins on M4; flat setup +559.4 ps (SS), hold +71.9 ps (FF); through the views +557.4 and +73.7 ps
+   * - ``make abutment`` (views of ``2968b9f``)
+     - pass: 52 of 52 pins on M4; flat setup +559.4 ps (SS), hold +71.9 ps (FF); through the views +558.4 and +72.1 ps;
+       views within 0.7 ps of flat on the worst bit, 3.5 ps on any bit (SS hold)
    * - ``make handoff``
      - pass: the hand-off set under ``build/handoff``
    * - ``make insertion_figures``
      - the table of ``doc/integration.rst``
 
+Views
+-----
+
+On the views of ``3f70743``, ``make abutment`` read hold across the joint 27.4 ps more optimistic through the views than flat on
+one bit (``obs_chain[2]``) at SS and 16.9 ps at FF, while ``make compare_views`` found every arc within 0.5 ps. The detailed
+path of that bit showed why: through the views the joint net carried 7.5 fF, of which 6.8 fF was the capacitance that
+``write_timing_model`` gives the output pin ``east_obs_chain[2]`` (the block's own net from its port buffer to the pin), and the
+timer looked the clock-to-output tables up at that sum. The tables are timed flat with the block's wire in place, so the wire
+counted twice: the early arrival at the joint came 16 ps late (397.3 against 381.4 ps) and its transition was 85.6 against
+39.8 ps, which lowered the capture's hold requirement by a further 11.5 ps. ``make compare_views`` missed it because it read the
+tables at the flat load alone. Release 1.0's output pins stated at most 1.35 fF, so its views carry the same error, a few ps;
+1.0 is left as signed off.
+
+``scripts/timing_views.tcl`` now writes a capacitance of 0 on every output pin and fails unless it did so for all 125, and
+``scripts/compare_views.py`` looks the tables up at the flat load plus the view's pin capacitance, as a timer does. On the views
+of ``3f70743`` the new comparison fails with 40 figures over 10 ps (every ``east_obs_chain`` arc, up to +14.9 ps at TT); on those
+of ``2968b9f`` it passes, and ``make abutment`` then reads every bit within 3.5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``make abutment``, flat minus views (ps)
+     - views of ``3f70743``
+     - views of ``2968b9f``
+   * - SS hold, worst bit / any bit
+     - -3.7 / -27.4
+     - -0.7 / -3.5
+   * - FF hold, worst bit / any bit
+     - -1.8 / -16.9
+     - -0.3 / -3.0
+   * - SS setup, worst bit / any bit
+     - +1.9 / +0.8
+     - +1.0 / -0.1
+
 Open
 ----
 
-- ``make abutment`` reads hold across the joint 3.7 ps more optimistic through the views than flat at SS for the worst bit, and
-  27.4 ps more optimistic on one bit (``obs_chain[2]``, whose hold slack is +236 ps flat); at FF 1.8 ps and 16.9 ps. Every arc of
-  the views is within 0.5 ps of flat timing of the block alone (``make compare_views``), so the difference arises from the
-  joint, and it was not traced. Release 1.0 gave 2.6 ps and 3.8 ps at SS.
 - Hold at FF ends at the ECO's margin of 8 ps on one shift path (+7.99 ps).
+- Release 1.0's views keep their output pin capacitances (see "Views").
 
 Clean checkout
 --------------

@@ -11,43 +11,44 @@ table in [doc/design_review.rst](doc/design_review.rst) and the notes for chip i
 
 ## Release 1.1
 
-Release 1.1 is commit `555bc8f`: the RTL frozen at `1f2b0e0`, the flow of `140d8c0`, the views committed in `3f70743` and
-the sign-off record. The FFT's area and power are recovered with function, latency and throughput unchanged (specification,
-sections FFT Structure and Size; review in `doc/design_review.rst`, DR-17 to DR-23), on an outline derived again from the new
-synthesis. `signoff run signoff/tic.toml --record` and `--release` on it give `SIGNOFF PASS` (29 and 30 checks), and
-`make signoff` from a clean checkout is recorded in `runs/release-1.1.rst`, with the comparison with release 1.0 by unit, the
-project checks and the open items. Later commits change documents and run records only. What changes for the chip is listed in
-[doc/integration.rst](doc/integration.rst), section "Changes from release 1.0".
+Release 1.1 is commit `2968b9f`: the RTL frozen at `1f2b0e0`, the flow of `140d8c0`, the views committed in `2968b9f` and
+the sign-off record of `555bc8f`, which `signoff run --record` on `2968b9f` gave again unchanged. The FFT's area and power are
+recovered with function, latency and throughput unchanged (specification, sections FFT Structure and Size; review in
+`doc/design_review.rst`, DR-17 to DR-23), on an outline derived again from the new synthesis. `signoff run signoff/tic.toml
+--record` and `--release` on it give `SIGNOFF PASS` (29 and 30 checks), and `make signoff` from a clean checkout is recorded
+in `runs/release-1.1.rst`, with the comparison with release 1.0 by unit, the project checks and the open items. Later commits
+change documents and run records only. What changes for the chip is listed in [doc/integration.rst](doc/integration.rst),
+section "Changes from release 1.0".
 
 ## Targets and results
 
-Every figure below comes from release 1.1: the flow of commit `140d8c0` (`make final`, 8 threads), with the views of
-`3f70743` and the record of `555bc8f`, judged by `signoff run --record` and `--release` and by the project's checks
+Every figure below comes from release 1.1: the flow of commit `140d8c0` (`make final`, 8 threads), with the views and
+record of `2968b9f`, judged by `signoff run --record` and `--release` and by the project's checks
 (`runs/release-1.1.rst`, `runs/breakdown-1.1.rst`, `runs/worst-paths-1.1.rst`).
 
 | Target | Specification | Measured | Commit and run |
 | --- | --- | --- | --- |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed with the release bars | `555bc8f`, `signoff run signoff/tic.toml --release` |
-| transmit throughput | 4 samples a cycle | 4.000 | `555bc8f`, bench `+test=workload` |
-| spectrum rate | one per 256 cycles | 256 cycles | `555bc8f`, bench `+test=workload` |
-| transmit latency | 8 cycles, every instance and TAPS | 8 in every run; 8 at TAPS 5, 9, 13 | `555bc8f`, bench; `tests/run_taps.sh` on the RTL of `1f2b0e0` |
-| setup at SS, 1.0 GHz | WNS >= 0 | +39.9 ps (func), +5.426 ns (shift) | `555bc8f`, sign-off |
-| hold at FF | >= 0, 8 ps aimed at | +8.0 ps (both modes); one shift path at 7.99 ps | `555bc8f`, sign-off; `make hold_classes` |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed with the release bars | `2968b9f`, `signoff run signoff/tic.toml --release` |
+| transmit throughput | 4 samples a cycle | 4.000 | `2968b9f`, bench `+test=workload` |
+| spectrum rate | one per 256 cycles | 256 cycles | `2968b9f`, bench `+test=workload` |
+| transmit latency | 8 cycles, every instance and TAPS | 8 in every run; 8 at TAPS 5, 9, 13 | `2968b9f`, bench; `tests/run_taps.sh` on the RTL of `1f2b0e0` |
+| setup at SS, 1.0 GHz | WNS >= 0 | +39.9 ps (func), +5.426 ns (shift) | `2968b9f`, sign-off |
+| hold at FF | >= 0, 8 ps aimed at | +8.0 ps (both modes); one shift path at 7.99 ps | `2968b9f`, sign-off; `make hold_classes` |
 | insertion delay at SS | <= 350 ps | 280.0 ps (estimate: latest SRAM clock pin); registers 275.5 ps | `140d8c0`, `make clock_tree` |
 | skew | <= 80 ps | 57.8 ps (gated 234 to 266, free 222 to 276, SRAM 259 to 280 ps) | `140d8c0`, `make clock_tree` |
-| port skew at SS | <= 50 ps | 29.3 ps | `555bc8f`, sign-off |
-| cells as placed | about 48,000 (estimate); at most 50,000 aimed at for 1.1 | 43,517 | `555bc8f`, sign-off |
+| port skew at SS | <= 50 ps | 29.3 ps | `2968b9f`, sign-off |
+| cells as placed | about 48,000 (estimate); at most 50,000 aimed at for 1.1 | 43,517 | `2968b9f`, sign-off |
 | hold buffers | | 1,036 (48 on scan inputs, 164 on SRAM inputs, 819 functional, 5 mixed) | `140d8c0`, `make hold_classes` |
-| outline | die at most 17,600 um² (1:1.4 at 54 %) | 104.544 x 146.61 um, 15,327 um²; 54.8 % | `555bc8f`, sign-off |
+| outline | die at most 17,600 um² (1:1.4 at 54 %) | 104.544 x 146.61 um, 15,327 um²; 54.8 % | `2968b9f`, sign-off |
 | SLVT share | <= 35 % of cells | 19.0 % | `140d8c0`, `make check_cells` |
-| static IR drop | <= 2 % a rail | 1.82 % (estimate) | `555bc8f`, sign-off |
-| power at TT | logic and clock tree 10 % under 1.0 aimed at | 53.0 mW (estimate), of which logic and clock tree 18.5 mW, 21.4 % under 1.0 | `555bc8f`, sign-off; `make breakdown` |
+| static IR drop | <= 2 % a rail | 1.82 % (estimate) | `2968b9f`, sign-off |
+| power at TT | logic and clock tree 10 % under 1.0 aimed at | 53.0 mW (estimate), of which logic and clock tree 18.5 mW, 21.4 % under 1.0 | `2968b9f`, sign-off; `make breakdown` |
 | scan shift | all eight chains | 8 chains pass (717, 7 x 718 flip-flops), 10 shift paths between clock branches | `140d8c0`, `make scan_shift`, `make check_floorplan` |
 | four-state reset | no output unknown after reset | pass on RTL and synthesized netlist | `140d8c0`, `make reset_xsim` |
-| views against extracted timing | within 10 ps | within 0.5 ps at SS, 0.4 at TT, 0.3 at FF, every arc | `3f70743`, `make compare_views` |
-| abutment | pins on one track and layer, joint met at SS and FF | 52 of 52 pins on M4; flat setup +559.4 ps (SS), hold +71.9 ps (FF); through the views +557.4 and +73.7 ps | `3f70743`, `make abutment` |
-| coverage | 90 % lines and branches, locked bench | 97.8 % lines, 97.9 % branches | `555bc8f`, sign-off |
-| mutants | 85 % of 30, 70 % of 20 in control, locked bench | 27 of 30, 20 of 20 | `555bc8f`, sign-off |
+| views against extracted timing | within 10 ps | within 0.5 ps at SS, 0.4 at TT, 0.3 at FF, every arc | `2968b9f`, `make compare_views` |
+| abutment | pins on one track and layer, joint met at SS and FF | 52 of 52 pins on M4; flat setup +559.4 ps (SS), hold +71.9 ps (FF); through the views +558.4 and +72.1 ps, within 3.5 ps of flat on every bit | `2968b9f`, `make abutment` |
+| coverage | 90 % lines and branches, locked bench | 97.8 % lines, 97.9 % branches | `2968b9f`, sign-off |
+| mutants | 85 % of 30, 70 % of 20 in control, locked bench | 27 of 30, 20 of 20 | `2968b9f`, sign-off |
 
 Figures that rest on the SRAMs' typical-only views (their timing, power and IR drop, and the insertion delay that the latest
 SRAM clock pin sets) are estimates.
@@ -62,18 +63,18 @@ hand-off set (`make handoff`, described in [doc/integration.rst](doc/integration
 Open, and not in `signoff/pending` because no target is missed:
 - one shift path (`u_tx/dac_data[18]` to `u_tx/dac_data[3]`) ends at +7.99 ps of hold at FF against the 8 ps that the ECO
   aims at (`runs/worst-paths-1.1.rst`);
-- `make abutment` reads hold across the joint up to 27.4 ps more optimistic through the views than flat on one bit
-  (`obs_chain[2]`, +236 ps of slack flat at SS), though every arc of the views is within 0.5 ps of the block's flat timing;
-  the cause in the joint was not traced (`runs/release-1.1.rst`);
 - three mutants survive, for the reasons in `runs/mutants.rst`;
+- release 1.0's views state output pin capacitances of up to 1.35 fF (`dac_data[0]`), which a timer adds to loads that their
+  tables already count, so they read clock-to-output a few ps late; release 1.0 is left as signed off, and 1.1's views state
+  none (`runs/release-1.1.rst`);
 - the views are read correctly by OpenSTA, which keeps the late and early clock-to-output arcs apart by `sdf_cond`, and were
   not tried with another timer (`runs/views.rst`).
 
 ## Release 1.0
 
 Release 1.0 is commit `1556dd9`: the design (flow of `29b3df9`), the committed views under `views/` and the sign-off record.
-The commits after it up to `cf57d23` added documents, run records and report scripts and changed no design input; from `223febf` on they carry release 1.1, and
-`1556dd9` stays buildable with `make signoff` on a checkout of it. `signoff run signoff/tic.toml --release` on it gives
+The commits after it up to `cf57d23` added documents, run records and report scripts and changed no design input; from
+`223febf` on they carry release 1.1, and `1556dd9` stays buildable with `make signoff` on a checkout of it. `signoff run signoff/tic.toml --release` on it gives
 `SIGNOFF PASS` with 30 checks passed, and `make signoff` from a clean checkout of it rebuilt the design to GDS in about two
 hours, gave `SIGNOFF PASS` with the recorded figures and the committed views matched, and passed every project check
 (`runs/release.rst`). Its figures, from the flow of `29b3df9` with the views and record of `1556dd9` (`runs/closure.rst`,
