@@ -350,16 +350,19 @@ Clean checkout
 
 ``make signoff`` ran from a clone of the repository laid out beside the locked limits, with an empty ``HOME``, a ``PATH`` of the
 system folders only and ``NUM_CORES=6``, beside other runs on the same machine. The clone was made at ``140d8c0`` and built the
-flow from synthesis to GDS there (``make final``, 90 min); before ``make signoff`` it was brought to ``555bc8f``, whose later
-commits change only the views, the sign-off record, ``signoff/pending`` and documents, which no flow stage reads, so no stage
-ran again. ``make signoff`` then took 30 min and exited with 0:
+flow from synthesis to GDS there (``make final``, 90 min). It was then brought to ``555bc8f`` and later to ``2968b9f``; the
+commits between change only the views, the view scripts, the sign-off record, ``signoff/pending`` and documents, which no flow
+stage reads, so no stage of the flow ran again. ``make signoff`` ran once at each of the two commits, 30 and 31 min, and both
+exited with 0. At ``2968b9f``:
 
-- the flow's ECO ended at the same slack as the working build's (setup +26.8 ps, hold +8.0 ps on the flow SDC);
-- ``make views`` wrote views and an abstract byte for byte equal to those committed under ``views/``;
+- the flow's ECO had ended at the same slack as the working build's (setup +26.8 ps, hold +8.0 ps on the flow SDC);
+- ``make views`` ran again, since its script changed, and wrote views and an abstract byte for byte equal to those committed
+  under ``views/``;
 - ``signoff run signoff/tic.toml`` (``-j 4``): ``SIGNOFF PASS``, 30 checks passed, ``lock`` and ``rebuilt`` among them, and
   ``record`` with all 19 figures equal to ``runs/signoff.csv``;
 - ``make compare_views``, ``scan_shift``, ``reset_xsim``, ``clock_tree`` (280.0 ps, 57.8 ps), ``check_cells``,
-  ``hold_classes`` (1,036), ``abutment`` and ``handoff`` all passed with the figures of the working build.
+  ``hold_classes`` (1,036), ``abutment`` (views +558.4 / +72.1 ps, within 3.5 ps of flat on any bit) and ``handoff`` all passed
+  with the figures of the working build.
 
 The routed databases of the two builds differ in their bytes (sha256 ``6e8a8fd0`` in the clone, ``1202914c`` in the working
 tree), since a database holds the paths of its build; their figures above are equal.
