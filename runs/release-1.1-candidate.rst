@@ -1,6 +1,9 @@
 Release 1.1 candidate
 =====================
 
+This record is the candidate's; the release that followed it, with the scan inputs buffered and every check listed below as
+not yet run since run, is in ``release-1.1.rst``.
+
 The flow of commit ``1f2b0e0`` (``make final``, 8 threads) on the 1.1 RTL and synthesis, with views committed in ``95259d3``.
 The flow figures come from its logs and a cell count of ``6_final.odb``. ``signoff run signoff/tic.toml --record`` on this
 design gave SIGNOFF FAIL with 28 checks passed and one failed: ``electrical`` (port_buffers: ``scan_in[6]`` meets logic with
