@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 status=0
-for taps in 5 9 13; do
+for taps in 5 7 9 11 13; do
     out=${TAPS_BUILD:-build/taps}/$taps
     mkdir -p "$out"
     if ! verilator --binary --timing -Wno-fatal -j 2 --threads 1 --top-module tic_taps_tb -GTAPS=$taps \

@@ -134,6 +134,6 @@ OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys, OpenROAD, V
 | `make worst_paths`, `make insertion_figures`, `make routed_picture` | the five worst setup paths at SS and hold paths at FF with their units; the three insertion delay figures at each corner, step by step; the small layout picture |
 | `make handoff` | the hand-off set under `build/handoff`: GDS, abstract, views, netlist, SPEF, SDCs, pin order and checksums |
 | `python3 model/gen_cases.py` | writes the test vectors under `tests/cases/` |
-| `tests/run_taps.sh` | the transmit path at TAPS 5, 9 and 13 |
+| `tests/run_taps.sh` | the transmit path at every accepted TAPS (5, 7, 9, 11 and 13) |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
