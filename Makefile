@@ -123,10 +123,11 @@ $(STAMPS)/final.done: $(STAMPS)/eco.done
 	$(ORFS) do-gds
 	touch $@
 
-# worst paths at the slow corner and the placed cell count
+# worst paths at the slow corner and the cell count of a stage (3_place by default, or 4_cts)
+TIMING_STAGE ?= 3_place
 timing: $(STAMPS)/place.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
-		TIC_TIMING_ODB=3_place.odb TIC_TIMING_SDC=3_place.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=$(TIMING_STAGE)_timing \
+		TIC_TIMING_ODB=$(TIMING_STAGE).odb TIC_TIMING_SDC=$(TIMING_STAGE).sdc
 
 # checks on the placed design
 PLACED_ODB ?= $(RESULTS)/3_place.odb

@@ -3,6 +3,7 @@ load_design $::env(TIC_TIMING_ODB) $::env(TIC_TIMING_SDC)
 estimate_parasitics -placement
 
 set corner WC
+set stage [file rootname [file tail $::env(TIC_TIMING_ODB)]]
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
@@ -10,7 +11,7 @@ report_worst_slack -max -digits 1
 # Worst paths: start, end, slack and the number of cells between them. In the flow scan_en is
 # free, and its tree is listed apart from the functional paths.
 set ends [find_timing_paths -path_delay max -corner $corner -group_path_count 10000 -endpoint_path_count 1 -sort_by_slack]
-set stream [open $::env(REPORTS_DIR)/3_worst_paths.txt w]
+set stream [open $::env(REPORTS_DIR)/${stage}_worst_paths.txt w]
 set listed [dict create functional 0 scan_en 0]
 foreach end $ends {
     set pins [lreverse [[$end path] pins]]
@@ -41,6 +42,21 @@ foreach end $ends {
 }
 close $stream
 
+# transmit path: the worst endpoint in tic_tx or on the dac_* ports, scan_en's tree apart
+set transmit ""
+foreach end $ends {
+    set name [get_full_name [get_property $end endpoint]]
+    if {[get_full_name [get_property $end startpoint]] eq "scan_en"} continue
+    if {[string match u_tx/* $name] || [string match dac_* $name]} {
+        set transmit [format "transmit %8.1f  %s" [sta::time_sta_ui [$end slack]] $name]
+        break
+    }
+}
+if {$transmit eq ""} {
+    utl::error FLW 910 "no transmit endpoint among [llength $ends] timed endpoints"
+}
+puts $transmit
+
 report_checks -path_delay max -corner $corner -group_path_count 3 -fields {slew cap fanout} -digits 1
 
 # placed cells by top-level instance, and the threshold flavours
@@ -50,8 +66,10 @@ set total 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    set unit [lindex [split [$inst getName] /] 0]
-    if {[llength [split [$inst getName] /]] == 1} {
+    # the tree builder escapes the slashes of the net that it names a buffer after
+    set path [split [string map {\\/ .} [$inst getName]] /]
+    set unit [lindex $path 0]
+    if {[llength $path] == 1} {
         set unit "(top level)"
     }
     dict incr counts $unit
@@ -59,7 +77,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict incr flavours $flavour
     incr total
 }
-set stream [open $::env(REPORTS_DIR)/3_cell_count.txt w]
+set stream [open $::env(REPORTS_DIR)/${stage}_cell_count.txt w]
+puts $stream $transmit
 foreach unit [lsort [dict keys $counts]] {
     puts $stream [format "%-16s %7d" $unit [dict get $counts $unit]]
 }
@@ -68,4 +87,4 @@ dict for {flavour count} $flavours {
     puts $stream [format "flavour %-8s %5.1f%%" $flavour [expr {100.0 * $count / $total}]]
 }
 close $stream
-puts [exec cat $::env(REPORTS_DIR)/3_cell_count.txt]
+puts [exec cat $::env(REPORTS_DIR)/${stage}_cell_count.txt]
