@@ -118,13 +118,40 @@ SRAM timing rests on typical-only views, so every figure here is an estimate.
      - 0
      - 43,517 cells, 1,036 hold buffers
      - `release-1.1.rst`_
+   * - tap count, release 1.1 (TAPS 5) again to the clock tree, commit ``a2568c2``
+     - clock tree
+     - -0.010 (flow)
+     - -0.010
+     - not run
+     - not run
+     - not run
+     - 43,144 cells
+     - `tap-count-1.2.rst`_
+   * - tap count, TAPS 9, RTL of ``1f2b0e0``
+     - clock tree
+     - +0.002 (flow); transmit +0.105 placed
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 47,374 cells, 16,454 um² die
+     - `tap-count-1.2.rst`_
+   * - tap count, TAPS 11, RTL of ``1f2b0e0``
+     - clock tree
+     - +0.011 (flow); transmit +0.131 placed
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 48,898 cells, 16,887 um² die
+     - `tap-count-1.2.rst`_
 
 The cell count by unit of the latest synthesis is in ``cell_count_synth.rst``, the mutant survivors are in ``mutants.rst``,
 ``placed.png`` shows the placement of the TAPS 5 run, and ``routed-1.0.png`` the routed layout of commit ``29b3df9`` as the
 flow's final report draws it (``make routed_picture``). The views and their comparison with flat timing are in ``views.rst``.
 Cells, area and power of release 1.0 by unit, and what can be recovered, are in ``breakdown-1.0.rst`` (``make breakdown``), and
 those of release 1.1 in ``breakdown-1.1.rst``. ``release-1.1.rst`` compares the two releases; ``worst-paths-1.0.rst`` and
-``worst-paths-1.1.rst`` hold their worst paths. ``routed.png`` now shows release 1.1 (commit ``140d8c0``) and ``routed-1.0.png``
+``worst-paths-1.1.rst`` hold their worst paths. ``tap-count-1.2.rst`` is the count record that sets ``TAPS`` for release 1.2. ``routed.png`` now shows release 1.1 (commit ``140d8c0``) and ``routed-1.0.png``
 release 1.0.
 
 .. _first-placement.rst: first-placement.rst
@@ -134,3 +161,4 @@ release 1.0.
 .. _closure.rst: closure.rst
 .. _release-1.1-candidate.rst: release-1.1-candidate.rst
 .. _release-1.1.rst: release-1.1.rst
+.. _tap-count-1.2.rst: tap-count-1.2.rst
