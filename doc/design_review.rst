@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, and aga
 below holds a fault that a worked case showed, its severity, the fix now in the specification, and the testbench run (``+test=``
 name) or flow run that shows it. The cases from the second reading are DR-11 to DR-16. DR-17 to DR-20 are faults of the plan for release 1.1 found before its
 structure was written, and DR-21 to DR-23 come from the review of that structure (specification sections FFT Structure, Clock,
-reset and test, and Floorplan), made by a reader who did not write it.
+reset and test, and Floorplan), made by a reader who did not write it. DR-24 to DR-28 are faults of the plan for release 1.2,
+which sets the tap count again, found before its work began.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +161,40 @@ reset and test, and Floorplan), made by a reader who did not write it.
        clear (the review's estimate was about 9).
      - ``make check_floorplan`` (``make check_floorplan_fault`` shows it failing), ``dac_*`` budgets in the sign-off of
        release 1.1
+   * - DR-24
+     - The transmit case is built at 5 taps and every plant defaults to 5, so the generator run unchanged writes the 5-tap vectors
+       again, and the test command holds the vectors equal to the generator's. An unbounded edit of the generator could also
+       shorten cases or change plants unseen.
+     - high
+     - One tap-count constant in ``model/gen_cases.py`` goes to the transmit case and to every plant, and the per-count cases cover
+       every accepted value. The rest of ``model/`` stays byte-equal. One more edit was needed: a checked write whose framing
+       line is saturated through the differentiator gets one more framing line in front, without which the 11-tap case and
+       the transmit case at 7 taps could not be written. It runs only where the generator used to stop, so every folder
+       is byte-equal at 5 taps.
+     - ``make function`` (vectors equal to the generator's); the bench at 9 taps
+   * - DR-25
+     - 9 taps cost 7,602 cells more than 5 at synthesis and 3,934 at placement, and the cost is not linear in the tap count.
+       Picking 9 from the placement figure could land near 51,000 as signed off, where 7 would be nearer 48,000.
+     - high
+     - 7, 9 and 11 are synthesized, the two nearest are carried through the clock tree and its repair, and the count as placed is
+       predicted from there with release 1.1's own change to sign-off.
+     - run record Tap count for release 1.2; cells as placed in the sign-off of release 1.2
+   * - DR-26
+     - 1.1 plus 7,602 synthesized cells gives a die near 17,000 um² by the outline rule, close to the goal of 17,600 um², and 11
+       taps might exceed it. The core width also nears the 108.7 um rule for the south pins over the spectrum bank.
+     - medium
+     - Each candidate's die is derived from its synthesis and recorded with its core width. A value over the goal is out.
+       None is (16,887 um² at 11 taps), and every core stays under 108.7 um.
+     - run record Tap count for release 1.2; ``die_area_um2`` in the sign-off; ``make check_floorplan``
+   * - DR-27
+     - At 11 taps the testbench's stream window needs two cycles either side and its reference would read past the sample word.
+       At 7 and 11 there is no per-count case, and ``tests/run_taps.sh`` runs only 5, 9 and 13.
+     - medium
+     - The generator writes per-count cases for all five accepted values, and the script runs them all. The testbench's window
+       reach follows the count only if 11 or 13 is chosen, so at 9 taps it is unchanged.
+     - ``tests/run_taps.sh`` (5, 7, 9, 11 and 13)
+   * - DR-28
+     - The 11 ps moved-arc input of the views fault target could be edited while the views are rebuilt for the new pitch.
+     - medium
+     - ``tests/cases/views`` stays locked, and both fault targets run before the release.
+     - ``make compare_views_fault`` and ``make check_floorplan_fault``

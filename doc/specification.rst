@@ -126,8 +126,18 @@ Lane ``p`` forms, in units of 2\ :sup:`-25`,
 
    y[n] = \mathrm{sat}_{16}\left(\left\lfloor \frac{v + 512}{1024} \right\rfloor\right)
 
-where ``sat16`` limits to -32768 and 32767. ``v`` fits 32 bits signed. ``TAPS`` is 5, the lowest accepted value, set after
-the first synthesis (see `Size`_).
+where ``sat16`` limits to -32768 and 32767. ``v`` fits 32 bits signed. At 9 taps ``|d|`` is at most 718,581, so ``|s d|``
+is at most 367,913,472 and ``|v|`` at most 535,652,864, just under 2\ :sup:`29`.
+
+``TAPS`` is 9. The tap count is the block's sizing parameter and is set to the accepted value whose count as placed comes
+nearest the estimate of about 48,000 cells. Releases 1.0 and 1.1 used 5, the lowest accepted value, because the first
+synthesis came out above the estimate. Once release 1.1 had recovered the FFT's area, 7, 9 and 11 were counted again, and 9
+comes nearest (see `Size`_).
+
+Relative to the ideal slope, the differentiator's response at 9 taps lies between 0.991 and 1.006 up to 1 GHz and reaches
+1.021 at 1.2 GHz. At 5 taps it lay between 0.955 and 1.035 up to 1 GHz and fell to 0.835 at 1.2 GHz. Adaptation absorbs the
+error at a single carrier into the skew coefficient, but across a wide signal the variation of the error over the band limits
+how deeply the images are cancelled. Up to 1.2 GHz that variation is 0.03 at 9 taps against 0.20 at 5.
 
 Frequency plan
 --------------
@@ -504,7 +514,11 @@ Transmit pipeline
 
 The north input registers capture at edge 0 and the south output registers launch at edge 7. A centred differentiator of up to
 9 taps needs the next cycle's four samples, so one cycle goes to the lookahead. 11 and 13 taps need the cycle after that too,
-and the second lookahead cycle then replaces one arithmetic stage.
+and the second lookahead cycle then replaces one arithmetic stage. At the block's 9 taps the stages are those of the table.
+Each lane forms its four antisymmetric pair differences at edge 2.
+The taps' non-zero signed digits make 14 shifted rows of those differences (3 at 5 taps), which six carry-save levels reduce
+with the constant row by edge 3 (two at 5 taps). The larger tap count therefore lengthens only the stage that ends at edge 3,
+and the stages from edge 4 on, with edge 7's 350 ps from the clock pin to the south pins, are those of 5 taps.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +549,8 @@ Floorplan
 The outline is a rectangle, width to height 1:1.4, at 54 % starting utilization of the synthesized cells and macros, with each
 flip-flop counted at the area of its scan replacement. The width is a whole number of sites and of M5 tracks (0.432 um steps),
 so that the eight abutted instances see one M5 grid, and the height a whole number of rows. The outline is derived again from
-each synthesis of a frozen RTL. Pins, grid and clock entry are placed by query relative to the die, and the macros from the
+each synthesis of a frozen RTL. At 9 taps (release 1.2) the die is 108.432 x 151.740 um, 16,454 um\ :sup:`2` against the
+goal of at most 17,600 um\ :sup:`2`, with a core 104.112 um wide (release 1.1: 104.544 x 146.610 um at 5 taps). Pins, grid and clock entry are placed by query relative to the die, and the macros from the
 south-west core corner with channels of 15 um, so the transmit column's south pins start above the east edge of the second
 spectrum bank once the core is narrower than 108.7 um. Their wires leave on M5, above the bank, and the ``dac_*`` budgets are
 timed with those wires. The west and east pins sit at identical offsets from the south edge.
@@ -577,59 +592,83 @@ keeps the compressor module apart from the multiplier that uses it (``TIC_FLAT_M
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 12 12 12 18
+   :widths: 26 9 9 10 9 10 9 18
 
    * - Item
      - Estimate
      - 1.0
      - 1.1 synthesis
      - 1.1 plan
+     - 1.2 synthesis
+     - 1.2 plan
      - Basis
    * - ``tic_tx`` with ``tic_diff`` and four ``tic_lane``
      - 16,000
      - 12,427
      - 12,359
      - 12,400
-     - 5 taps
+     - 16,675
+     - 15,960
+     - 5 taps to 1.1, 9 taps in 1.2
    * - ``tic_fft``
      - 16,000
      - 26,552
      - 15,945
      - 16,000
+     - 16,030
+     - 15,930
      - 
    * - ``tic_obs_port``, ``tic_packet_port``, ``tic_registers``
      - 4,300
      - 5,205
      - 5,246
      - 5,200
+     - 5,246
+     - 4,780
      - 
    * - ``tic_power``, ``tic_classifier``, ``tic_update``
      - 7,000
      - 9,423
      - 9,698
      - 9,700
+     - 9,698
+     - 9,380
      - 
    * - ``tic_reset``, clock gates, SRAM wrappers, top level
      - 400
      - 34
      - 36
      - 100
+     - 36
+     - 40
      - seven clock gates
    * - placement, clock tree and repair
      - 4,300
      - 1,036
      - 
      - 1,300
+     - 
+     - 1,660
      - taps excluded; hold, port and tree buffers, less removed buffers
    * - total
      - 48,000
      - 54,677
      - 43,284
      - 44,700
+     - 47,685
+     - 47,750
      - as placed
 
 The 1.0 column gives ``make synth`` at commit ``a5650a5`` by unit and the block as placed for release 1.0 (commit ``1556dd9``,
 run record Breakdown of release 1.0). The 1.1 synthesis column is ``make synth`` on the frozen RTL of release 1.1; units outside
-the FFT differ from 1.0 by up to 241 cells only because the project's synthesis script maps them in another order. The
-differentiator costs about 2,100 cells a tap pair. The cell limit of the sign-off configuration (96,000) is a ceiling for
-synthesis, not the planned size.
+the FFT differ from 1.0 by up to 241 cells only because the project's synthesis script maps them in another order. The cell
+limit of the sign-off configuration (96,000) is a ceiling for synthesis, not the planned size.
+
+Release 1.1 placed 43,517 cells, 9 % under the estimate, so the tap count was set again for release 1.2 from counts of the
+1.1 RTL with only ``TAPS`` changed (run record Tap count for release 1.2). Synthesis gave 45,538 cells at 7 taps, 47,685 at 9
+and 49,168 at 11. The differentiator's cost is not linear in the tap count: the transmit path grows by 2,265 cells from 5 to 7
+taps, 2,051 from 7 to 9 and 1,512 from 9 to 11. 9 and 11 were carried through placement and the clock tree with its repair,
+where they came to 47,374 and 48,898 cells. Release 1.1's own change from that stage to sign-off (+373) predicts 47,747 cells
+as placed at 9 taps and 49,271 at 11, so ``TAPS`` is 9. The 1.2 synthesis column is ``make synth`` at 9 taps. The 1.2 plan
+gives each unit as counted after the clock tree in that run, which is below its synthesis because placement removes buffers,
+and puts the flow's own cells and the change to sign-off in the placement row.
