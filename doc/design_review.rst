@@ -6,7 +6,8 @@ below holds a fault that a worked case showed, its severity, the fix now in the 
 name) or flow run that shows it. The cases from the second reading are DR-11 to DR-16. DR-17 to DR-20 are faults of the plan for release 1.1 found before its
 structure was written, and DR-21 to DR-23 come from the review of that structure (specification sections FFT Structure, Clock,
 reset and test, and Floorplan), made by a reader who did not write it. DR-24 to DR-28 are faults of the plan for release 1.2,
-which sets the tap count again, found before its work began.
+which sets the tap count again, found before its work began, and DR-29 to DR-34 come from the review of its specification
+change (sections Sum, rounding and saturation, Transmit pipeline, Floorplan and Size), made by a reader who did not write it.
 
 .. list-table::
    :header-rows: 1
@@ -173,14 +174,16 @@ which sets the tap count again, found before its work began.
        is byte-equal at 5 taps.
      - ``make function`` (vectors equal to the generator's); the bench at 9 taps
    * - DR-25
-     - 9 taps cost 7,602 cells more than 5 at synthesis and 3,934 at placement, and the cost is not linear in the tap count.
+     - On the RTL of release 1.0 (run record First synthesis and placement), 9 taps cost 7,602 cells more than 5 at synthesis
+       and 3,934 at placement, and the cost is not linear in the tap count.
        Picking 9 from the placement figure could land near 51,000 as signed off, where 7 would be nearer 48,000.
      - high
      - 7, 9 and 11 are synthesized, the two nearest are carried through the clock tree and its repair, and the count as placed is
        predicted from there with release 1.1's own change to sign-off.
      - run record Tap count for release 1.2; cells as placed in the sign-off of release 1.2
    * - DR-26
-     - 1.1 plus 7,602 synthesized cells gives a die near 17,000 um² by the outline rule, close to the goal of 17,600 um², and 11
+     - Release 1.1 plus the 7,602 synthesized cells that 9 taps cost on the RTL of release 1.0 gives a die near 17,000 um² by the
+       outline rule, close to the goal of 17,600 um², and 11
        taps might exceed it. The core width also nears the 108.7 um rule for the south pins over the spectrum bank.
      - medium
      - Each candidate's die is derived from its synthesis and recorded with its core width. A value over the goal is out.
@@ -198,3 +201,48 @@ which sets the tap count again, found before its work began.
      - medium
      - ``tests/cases/views`` stays locked, and both fault targets run before the release.
      - ``make compare_views_fault`` and ``make check_floorplan_fault``
+   * - DR-29
+     - The change names the RTL parameter and the generator, but the testbench keeps ``TAPS`` = 5 and the 5-tap table, while
+       ``tic`` takes the parameter of ``rtl/tic.v``. At 9 taps with regenerated vectors ``+test=transmit`` fails ("model and
+       bench reference disagree on tx line 865", 21 failures) and ``+test=reset`` fails at cycle 31.
+     - medium
+     - The testbench's ``TAPS`` and tap table change with the RTL, in the same commit, from the specification's table. With
+       them all runs pass.
+     - the testbench at 9 taps in ``signoff run --only bench``
+   * - DR-30
+     - A skew coefficient converges to the skew divided by the differentiator's response at the carrier, and a skew pair's
+       energy difference scales with the response squared. Model case: a tone at 1.8 GHz (``q`` = 460), centre 384, lane 0
+       skewed by 0.03 stream samples. The zero of the energy difference moves from ``s`` = 14.79 at 5 taps to 7.55 at 9.
+       Kept at 15, the image stays at -35.3 dBc against -59.5 dBc at 8. With the skew shift of 7 the loop gain rises from
+       0.88 to 3.34, round 0 ends at skews (-8, -37, 95, -49), the image reaches 598,525, above a threshold of 500,000, and
+       the classifier marks it as signal, so adaptation stalls.
+     - medium
+     - The specification gives the response at 0.2 to 1.8 GHz for 5 and 9 taps and states that skew coefficients and the
+       skew step's shift chosen for 5 taps do not carry over. The integration notes list it among the changes for the chip.
+     - ``tests/test_model.py`` (response figures of the specification, against the model); integration notes, Changes from
+       release 1.1
+   * - DR-31
+     - The response was stated only up to 1.2 GHz, while the frequency plan runs to 2 GHz and its example carrier is at 1.8
+       GHz, where the 9-tap response is 0.416 and changes by about 25 % across 1.75 to 1.85 GHz.
+     - low
+     - The response table runs to 1.8 GHz, and the text says that both counts fall steeply above 1.4 GHz.
+     - ``tests/test_model.py``
+   * - DR-32
+     - DR-25 and DR-26 quoted cell costs of release 1.0's RTL without naming it. On the 1.1 RTL the same step costs 4,401
+       cells at synthesis and 4,154 at placement.
+     - low
+     - Both rows name their source.
+     - run record Tap count for release 1.2
+   * - DR-33
+     - The plan gave no power for 1.2. Scaled from 1.1's ``tic_diff`` (1.57 mW for 1,971 cells) by the transmit path's 4,058
+       more cells, power rises by about 3 mW to about 56 mW, and logic and clock tree to about 22 mW, above release 1.1's aim
+       of 21.2 mW.
+     - low
+     - The Size section states the estimate and that the 1.1 power aim is not a target of release 1.2.
+     - power by unit in the release 1.2 run record (``make breakdown``)
+   * - DR-34
+     - The Size text said that every unit of the 1.2 plan is below its synthesis, but the reset and top-level row is 40
+       against 36, and the placement row's basis read "less removed buffers" where the unit rows already exclude them.
+     - low
+     - The text and the basis say what the 1.2 plan's rows hold.
+     - specification, section Size

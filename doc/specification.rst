@@ -134,10 +134,49 @@ nearest the estimate of about 48,000 cells. Releases 1.0 and 1.1 used 5, the low
 synthesis came out above the estimate. Once release 1.1 had recovered the FFT's area, 7, 9 and 11 were counted again, and 9
 comes nearest (see `Size`_).
 
-Relative to the ideal slope, the differentiator's response at 9 taps lies between 0.991 and 1.006 up to 1 GHz and reaches
-1.021 at 1.2 GHz. At 5 taps it lay between 0.955 and 1.035 up to 1 GHz and fell to 0.835 at 1.2 GHz. Adaptation absorbs the
-error at a single carrier into the skew coefficient, but across a wide signal the variation of the error over the band limits
-how deeply the images are cancelled. Up to 1.2 GHz that variation is 0.03 at 9 taps against 0.20 at 5.
+The differentiator's response to a tone, relative to the ideal slope, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 9 9 9 9 9 9 9 9
+
+   * - Tone (GHz)
+     - 0.2
+     - 0.4
+     - 0.6
+     - 0.8
+     - 1.0
+     - 1.2
+     - 1.4
+     - 1.6
+     - 1.8
+   * - 9 taps
+     - 1.003
+     - 1.006
+     - 0.998
+     - 0.991
+     - 1.005
+     - 1.021
+     - 0.968
+     - 0.769
+     - 0.416
+   * - 5 taps
+     - 1.008
+     - 1.025
+     - 1.035
+     - 1.018
+     - 0.955
+     - 0.835
+     - 0.660
+     - 0.445
+     - 0.216
+
+Adaptation absorbs the response at a single carrier into the skew coefficient, which converges to the sub-DAC's skew divided
+by the response there. Across a wide signal the variation of the response over the band limits how deeply the images are
+cancelled. Up to 1.2 GHz that variation is 0.03 at 9 taps against 0.20 at 5, and above 1.4 GHz both fall steeply. Because
+the energy difference of a skew pair scales with the square of the response, a skew step's loop gain at 9 taps is the 5-tap
+gain times the squared ratio of the responses (1.49 at 1.2 GHz, 3.71 at 1.8 GHz). Skew coefficients and the skew step's
+shift chosen for 5 taps therefore do not carry over to 9 taps.
 
 Frequency plan
 --------------
@@ -649,7 +688,7 @@ keeps the compressor module apart from the multiplier that uses it (``TIC_FLAT_M
      - 1,300
      - 
      - 1,660
-     - taps excluded; hold, port and tree buffers, less removed buffers
+     - taps excluded; hold, port and tree buffers, less removed buffers (1.2 plan: flow buffers and the change to sign-off)
    * - total
      - 48,000
      - 54,677
@@ -670,5 +709,11 @@ and 49,168 at 11. The differentiator's cost is not linear in the tap count: the 
 taps, 2,051 from 7 to 9 and 1,512 from 9 to 11. 9 and 11 were carried through placement and the clock tree with its repair,
 where they came to 47,374 and 48,898 cells. Release 1.1's own change from that stage to sign-off (+373) predicts 47,747 cells
 as placed at 9 taps and 49,271 at 11, so ``TAPS`` is 9. The 1.2 synthesis column is ``make synth`` at 9 taps. The 1.2 plan
-gives each unit as counted after the clock tree in that run, which is below its synthesis because placement removes buffers,
-and puts the flow's own cells and the change to sign-off in the placement row.
+gives the units of synthesis as counted after the clock tree in that run, which removes buffers that synthesis left in them,
+and the placement row holds the rest of the predicted total: the flow's port, repair and clock tree buffers, and the change
+from the clock tree to sign-off.
+
+The differentiator's power grows with its cells. Scaled from release 1.1's breakdown (``tic_diff`` 1.57 mW at TT for 1,971
+placed cells) by the transmit path's growth of 4,058 cells after the clock tree, release 1.2 is expected near 56 mW at TT, of
+which about 22 mW is logic and clock tree (estimate). The power aim of release 1.1 (logic and clock tree 10 % under release
+1.0) was that release's own and is not a target of release 1.2.

@@ -109,6 +109,25 @@ def test_differentiator_slope_on_a_ramp(taps):
         assert np.all(inner == 8 * slope)
 
 
+# response to a tone against the ideal slope, as the specification and the integration notes give it
+RESPONSE = {
+    5: {0.2: 1.008, 0.4: 1.025, 0.6: 1.035, 0.8: 1.018, 1.0: 0.955, 1.2: 0.835, 1.4: 0.660, 1.6: 0.445, 1.8: 0.216},
+    9: {0.2: 1.003, 0.4: 1.006, 0.6: 0.998, 0.8: 0.991, 1.0: 1.005, 1.2: 1.021, 1.4: 0.968, 1.6: 0.769, 1.8: 0.416},
+}
+
+
+@pytest.mark.parametrize("taps", sorted(RESPONSE))
+def test_differentiator_response_to_tones(taps):
+    n = np.arange(40000)
+    for frequency_ghz, stated in RESPONSE[taps].items():
+        omega = 2 * np.pi * frequency_ghz / 4.0
+        stream = np.floor(16000 * np.sin(omega * n) + 0.5).astype(np.int64)
+        d = model.differentiate(stream, taps)[100:-100]
+        phase = omega * n[100:-100]
+        measured = 2 * np.mean(d * np.cos(phase)) / (8 * 16000 * omega)
+        assert abs(measured - stated) < 0.0015, (frequency_ghz, measured)
+
+
 def test_lane_identity_gain_offset_and_rounding():
     rng = np.random.default_rng(3)
     samples = rng.integers(-32768, 32768, (50, 4))
