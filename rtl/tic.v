@@ -1,5 +1,5 @@
 module tic #(
-    parameter TAPS = 5
+    parameter TAPS = 9
 ) (
     input clk,
     input rst_n,

@@ -2,7 +2,7 @@
 
 module tic_tb;
 
-    localparam int TAPS = 5;
+    localparam int TAPS = 9;
     localparam int HALF = (TAPS - 1) / 2;
     localparam int RING = 64;
 
@@ -336,8 +336,8 @@ module tic_tb;
     logic [63:0] tx_offset_at [0:RING-1];
     logic [39:0] tx_skew_at [0:RING-1];
     logic [63:0] tx_reference [0:RING-1];
-    // differentiator taps of the specification's table for TAPS = 5
-    int taps [1:6] = '{1536, -256, 0, 0, 0, 0};
+    // differentiator taps of the specification's table for TAPS = 9
+    int taps [1:6] = '{1852, -670, 236, -49, 0, 0};
     int loop_check_first = 0;
     int loop_check_last = -1;
     bit up_raw [0:RING-1];
