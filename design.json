@@ -51,6 +51,7 @@
     "plusargs": [
       "+test=workload",
       "+test=transmit",
+      "+test=transmit +case=fine_skew",
       "+test=fft",
       "+test=frames",
       "+test=registers",

@@ -267,6 +267,20 @@ def transmit_cases():
         small.write("taps%d" % taps)
 
 
+def fine_skew_case():
+    # Small samples under the largest skews of both signs, so that the lowest bits of every differentiator row move the
+    # rounded output, which full-scale and steep samples hide by saturation.
+    case = TransmitCase(TAPS, 9002)
+    case.random(40, -1800, 1800)
+    for lane, word in enumerate((0x01FF, 0x0200, 0x01FF, 0x0200)):
+        case.change(SKEW_ADDRESS[lane], word)
+    case.random(3000, -1800, 1800)
+    for lane, word in enumerate((0x0200, 0x01FF, 0x0200, 0x01FF)):
+        case.change(SKEW_ADDRESS[lane], word)
+    case.random(3000, -1800, 1800)
+    case.write("fine_skew")
+
+
 # observation scripts with adaptation off
 
 DRIVE, IDLE, WRITE, READ, BANK, RESET, WRITE_AHEAD = range(7)
@@ -1138,7 +1152,7 @@ def edges_case():
     write_hex("edges", "params.hex", records, 16)
 
 
-CASE_NAMES = ("transmit", "taps5", "taps7", "taps9", "taps11", "taps13", "fft", "frames", "workload", "classify",
+CASE_NAMES = ("transmit", "fine_skew", "taps5", "taps7", "taps9", "taps11", "taps13", "fft", "frames", "workload", "classify",
               "adapt", "limits", "collisions", "edges")
 
 
@@ -1149,6 +1163,7 @@ def main():
         if folder.exists():
             shutil.rmtree(folder)
     transmit_cases()
+    fine_skew_case()
     fft_case()
     frames_case()
     workload_case()
