@@ -86,3 +86,41 @@ edges of those corrections are not shown at the ports by this case.
 
 The kills of 93 and 102 depend on the present pipeline timing (the FFT delay and the cycle at which the engine's sum starts).
 Should that timing change, the cases still check the specified outcome but may no longer kill these mutants.
+
+Release 1.2
+-----------
+
+The RTL change of release 1.2 (``TAPS`` = 9 in ``rtl/tic.v``) draws the mutants again. ``signoff run signoff/tic.toml --only
+lock,design,bench,mutants,coverage -j 4`` on the RTL and testbench of commit ``2340ae6`` passed with 26 of 30 killed over all
+modules and 20 of 20 in control logic. Three survivors break the behaviours that survive above (0, 9 and 15 there, 0, 11 and
+17 in this draw), for the same reasons. The fourth is new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 12 36
+
+   * - Mutant
+     - Behaviour broken
+     - Result
+     - Case
+   * - 6
+     - bit 0 of lane 3's lowest digit row in ``tic_diff`` (the lowest non-zero digit of ``h_1`` = 1852, at bit 2) stuck at 0
+     - killed
+     - ``transmit +case=fine_skew``: samples within ±1,800 under skews of 511 and -512, so that a change of ``d`` by one
+       moves the rounded output, which the transmit case's full-scale and steep samples hide by saturation
+   * - 0
+     - classifier queue entry 2 loaded as a first item
+     - survives
+     - as mutant 0 above
+   * - 11
+     - FFT bin validity ignores the advance
+     - survives
+     - as mutant 9 above
+   * - 17
+     - spectrum bank 0 chip enable stuck at 1
+     - survives
+     - as mutant 15 above
+
+The mutant moves ``d`` by one in about 1.6 % of the samples whose row bit is set, and the output only where ``s`` times that
+step crosses a rounding boundary. With the new case (commit ``025abbc``) the same run passes with 27 of 30 (90 %) and 20 of 20,
+mutant 6 caught by it, and lines and branches covered to 97.8 % and 97.9 %.
