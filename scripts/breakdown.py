@@ -31,7 +31,7 @@ MACROS = ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_128x64", "fakeram
 
 # cells that the flow adds after synthesis, by the name the repair gives them
 HOLD = re.compile(r"^hold\d+$")
-REPAIR = re.compile(r"^(place|wire|load_slew|rebuffer|split|input|output|max_cap|max_length)\d+$|^scan_(in|out)_buffer_\d+$")
+REPAIR = re.compile(r"^(place|wire|load_slew|rebuffer|split|clone|input|output|max_cap|max_length)\d+$|^scan_(in|out)_buffer_\d+$")
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 FAR_NAMES = {"functional": "other pins", "memory": "SRAM inputs", "scan": "scan inputs", "port": "ports",
              "mixed": "pins of several kinds"}
