@@ -187,7 +187,8 @@ change (sections Sum, rounding and saturation, Transmit pipeline, Floorplan and 
        taps might exceed it. The core width also nears the 108.7 um rule for the south pins over the spectrum bank.
      - medium
      - Each candidate's die is derived from its synthesis and recorded with its core width. A value over the goal is out.
-       None is (16,887 um² at 11 taps), and every core stays under 108.7 um.
+       None is (16,887 um² at 11 taps), and every core stays under 108.7 um. On the 1.2 outline (core 104.112 um wide) 10
+       ``dac_*`` pins lie over the macros, every one with M5 clear.
      - run record Tap count for release 1.2; ``die_area_um2`` in the sign-off; ``make check_floorplan``
    * - DR-27
      - At 11 taps the testbench's stream window needs two cycles either side and its reference would read past the sample word.

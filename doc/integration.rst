@@ -1,10 +1,11 @@
 Integration notes
 =================
 
-``tic`` is a hard macro of 104.544 x 146.61 um. The chip places eight instances in a row above the DACs, one for each transmit
+``tic`` is a hard macro of 108.432 x 151.74 um. The chip places eight instances in a row above the DACs, one for each transmit
 chain, abutted west to east, and times them through their views and abstract alone. The figures in these notes come from
-release 1.1, the routed database of the flow of commit ``140d8c0`` with the views committed in ``2968b9f``, and each names the
-run that produced it. What changes for the chip against release 1.0 is listed at the end, under "Changes from release 1.0".
+release 1.2, the routed database of the RTL and flow of commit ``2340ae6`` with the views committed in ``331d37f``, and each
+names the run that produced it. What changes for the chip against release 1.1 is listed at the end, under "Changes from
+release 1.1".
 
 Hand-off set
 ------------
@@ -12,7 +13,7 @@ Hand-off set
 ``make handoff`` collects the set in ``build/handoff`` from the routed database and the views. It leaves no set behind if a file
 is missing, if a flow stage has not run since its inputs last changed, if a file is older than the routed database, or if
 ``rtl/`` or ``flow/`` holds uncommitted changes. The manifest names the last commit that changed ``rtl/`` or ``flow/``, which
-is ``140d8c0`` for release 1.1. The views and the abstract are also committed under ``views/``, and sign-off holds them
+is ``2340ae6`` for release 1.2. The views and the abstract are also committed under ``views/``, and sign-off holds them
 equal to those that each rebuild writes.
 
 .. list-table::
@@ -41,15 +42,15 @@ equal to those that each rebuild writes.
 The constraint files are written by the timer. It loads the routed database, its parasitics and the SS libraries, reads the
 mode's SDC from ``flow/`` and writes the constraints back with ``write_sdc``, so the files source nothing and call no procedure.
 Their port delays count from the clock arrival at one register clock pin (``-reference_pin``), the register nearest the mean
-arrival. In both files this is ``u_fft/u_stage5/line[217]$_DFF_P_/CLK``, and the mean arrival is 247.4 ps at SS (``make
-handoff``, commit ``2968b9f``), the same mean as the sign-off's ``clocks`` check gives. ``tic_func.sdc`` holds ``scan_en`` at 0.
+arrival. In both files this is ``u_fft/u_twiddle2/partial_sum_i[9]$_DFF_P_/CLK``, and the mean arrival is 241.2 ps at SS (``make
+handoff``, commit ``84018d6``), the same mean as the sign-off's ``clocks`` check gives. ``tic_func.sdc`` holds ``scan_en`` at 0.
 
 Placement and abutment
 ----------------------
 
 Every instance is placed unmirrored (R0), since a mirrored instance would put its west pins on the east edge. Instances abut at a
-pitch of 104.544 um, the width that ``tic.lef`` states (``make views``, commit ``2968b9f``). The outline is 1,936 placement sites
-wide and 543 rows high (0.054 x 0.270 um sites), and 2,178 M5 tracks wide (0.048 um pitch). Every north and south pin is
+pitch of 108.432 um, the width that ``tic.lef`` states (``make views``, commit ``331d37f``). The outline is 2,008 placement sites
+wide and 562 rows high (0.054 x 0.270 um sites), and 2,259 M5 tracks wide (0.048 um pitch). Every north and south pin is
 centred on one of the block's M5 tracks, the first of which lies 0.012 um from the west edge. Because the pitch is a whole
 number of sites and of tracks, the chip only has to place the westmost instance on its site grid and M5 tracks, which both
 repeat every 0.432 um (8 sites, 9 tracks), and the north and south pins of all eight instances lie on the chip's M5 tracks.
@@ -63,17 +64,17 @@ Each instance's ``instance_id`` is strapped to its chain number. Packets address
 receiver's chain select must use the same numbering.
 
 Every port's minimum delay budget is 0, so each side of an abutted joint meets hold on its own launch and capture. Flat timing of
-two abutted instances (``make abutment``, commit ``2968b9f``) matched 52 of 52 pin pairs on M4 and gave a worst slack across the
-joint of +559.4 ps for setup at SS and +71.9 ps for hold at FF. Timed through the views, the same joint gives a setup slack
-of +558.4 ps and a hold slack of +72.1 ps. The views read hold across the joint up to 0.7 ps more optimistic than flat timing
-(3.5 ps on one bit, at SS).
+two abutted instances (``make abutment``, commit ``84018d6``) matched 52 of 52 pin pairs on M4 and gave a worst slack across the
+joint of +532.8 ps for setup at SS and +78.5 ps for hold at FF. Timed through the views, the same joint gives a setup slack
+of +532.2 ps and a hold slack of +78.8 ps. The views read hold across the joint up to 0.3 ps more optimistic than flat timing
+on the worst path (5.1 ps on one bit, at SS).
 
 Pin order
 ---------
 
 ``tic_pins.csv`` lists every signal port with its edge, its layer and the position of its centre along the edge, measured from
 the south-west corner of the die. The edges follow in the order north, east, south, west, each in order of position. Every pin
-is 0.024 um wide and 0.4 um deep. The positions below are those of ``make handoff``, commit ``2968b9f``.
+is 0.024 um wide and 0.4 um deep. The positions below are those of ``make handoff``, commit ``84018d6``.
 
 .. list-table::
    :header-rows: 1
@@ -87,16 +88,16 @@ is 0.024 um wide and 0.4 um deep. The positions below are those of ``make handof
      - M5
      - 86
      - ``rst_n``, ``instance_id[0]`` to ``[2]``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in pairs from chain 0,
-       3.660 to 64.140. ``up_data[0]`` to ``[63]`` and ``up_valid``, 69.228 to 102.108.
+       3.708 to 66.540. ``up_data[0]`` to ``[63]`` and ``up_valid``, 71.820 to 105.996.
    * - south
      - M5
      - 70
-     - ``clk`` at 52.284. ``dac_alarm[0]`` to ``[3]``, 56.844 to 64.380. ``dac_data[0]`` to ``[63]`` and ``dac_valid``, each at
+     - ``clk`` at 54.204. ``dac_alarm[0]`` to ``[3]``, 59.004 to 66.780. ``dac_data[0]`` to ``[63]`` and ``dac_valid``, each at
        the position of its ``up_data`` or ``up_valid`` partner.
    * - west, east
      - M4
      - 52 each
-     - ``obs_data[0]`` at 144.156 down to ``pkt_valid`` at 116.268, in the order ``obs_data``, ``obs_valid``, ``obs_chain``,
+     - ``obs_data[0]`` at 149.292 down to ``pkt_valid`` at 120.396, in the order ``obs_data``, ``obs_valid``, ``obs_chain``,
        ``frame``, ``pkt_data``, ``pkt_start``, ``pkt_end``, ``pkt_valid``. Each ``west_*`` pin is at the height of its
        ``east_*`` partner.
 
@@ -104,7 +105,7 @@ Clock
 -----
 
 ``clk`` enters on M5 at the middle of the south edge, and the registers capture on the rising edge. Three figures of release
-1.1 (views of commit ``2968b9f``) state the insertion delay of the tree, each measured in its own way on the same routed
+1.2 (views of commit ``331d37f``) state the insertion delay of the tree, each measured in its own way on the same routed
 database. ``make insertion_figures`` reproduces all three at each corner.
 
 .. list-table::
@@ -120,45 +121,45 @@ database. ``make insertion_figures`` reproduces all three at each corner.
      - TT (ps)
      - FF (ps)
    * - ``max_clock_tree_path`` rise of ``clk`` in the views (``make views``)
-     - 5,743 register clock pins, gated and free
+     - 5,895 register clock pins, gated and free
      - latest, midway between early and late
      - ideal edge, no slew
      - 5 %, cancelled by the midway arrival
-     - 262.5
-     - 198.8
-     - 162.2
+     - 250.6
+     - 195.5
+     - 164.3
    * - insertion delay (``make clock_tree`` at SS, ``make insertion_figures`` at TT and FF)
      - the same and the 7 SRAM clock pins
      - latest, late
      - ``BUFx4`` of the SDC, 16.2 ps slew at SS
      - none
-     - 280.0, estimate
-     - 210.0, estimate
-     - 169.7, estimate
+     - 265.5, estimate
+     - 205.1, estimate
+     - 171.6, estimate
    * - mean arrival of the hand-off constraints (``make handoff`` at SS, ``make insertion_figures`` at TT and FF)
-     - 5,743 register clock pins, gated and free
+     - 5,895 register clock pins, gated and free
      - mean, midway between early and late
      - ``BUFx4`` of the SDC
      - 5 %
-     - 247.4
-     - 189.8
-     - 156.3
+     - 241.2
+     - 185.8
+     - 153.7
 
 All three count the rising edge, and none counts the seven clock gate pins. The SRAMs' 10 % derate lies on no clock path, and
 the SRAM clock arrivals rest on their typical views, so the insertion delay, which the latest SRAM clock pin sets, is an
-estimate at every corner. Without derates, the latest register's midway arrival from an ideal edge at SS is 262.2 ps and its
-late arrival 266.9 ps, because the early analysis takes the lower end of each pin's capacitance range. The ``BUFx4`` moves that
-late arrival to 275.5 ps, 4.1 ps of it by its load-dependent delay (the timer counts no more of a driving cell) and 4.5 ps by
-its slew, and the latest SRAM clock pin (``u_power/u_bank0``) is reached at 280.0 ps (``make insertion_figures``, commit
-``2968b9f``).
+estimate at every corner. Without derates, the latest register's midway arrival from an ideal edge at SS is 250.4 ps and its
+late arrival 254.8 ps, because the early analysis takes the lower end of each pin's capacitance range. The ``BUFx4`` moves that
+late arrival to 263.5 ps, 4.2 ps of it by its load-dependent delay (the timer counts no more of a driving cell) and 4.5 ps by
+its slew, and the latest SRAM clock pin (``u_power/u_bank1``) is reached at 265.5 ps (``make insertion_figures``, commit
+``84018d6``).
 
 A chip that times through the views balances each instance with the ``max_clock_tree_path`` rise value, which its timer adds,
 whatever the slew, to the arrival at the ``clk`` pin through the chip's own driver, so the chip must add the block's response to
-that slew itself (at SS 1.4 ps for a slew of 5 ps at ``clk``, 5.9 ps for 20 ps and 17.5 ps for 80 ps; at FF 1.2, 4.4 and
-10.3 ps, ``make insertion_figures``).
+that slew itself (at SS 1.4 ps for a slew of 5 ps at ``clk``, 5.8 ps for 20 ps and 17.5 ps for 80 ps; at FF 1.2, 4.4 and
+10.2 ps, ``make insertion_figures``).
 
-``make clock_tree`` holds its figure to the specification's limit of 350 ps at SS, and it measures 57.8 ps of skew, with the
-registers at 222.2 to 275.5 ps and the SRAM clock pins at 259.1 to 280.0 ps.
+``make clock_tree`` holds its figure to the specification's limit of 350 ps at SS, and it measures 42.2 ps of skew, with the
+registers at 223.3 to 263.5 ps and the SRAM clock pins at 259.1 to 265.5 ps.
 
 Timing through the views
 ------------------------
@@ -178,14 +179,14 @@ merges arcs with equal pins and conditions would keep only one of them, so the v
 no clock uncertainty, which the chip sets, and no clock path inside the block is shared by two instances, so reconvergence
 credit ends at the ``clk`` pin.
 
-``make compare_views`` (commit ``2968b9f``) compares every arc of the three views with flat timing of the routed block at two
-slew conditions and finds them within 0.5 ps at SS, 0.4 ps at TT and 0.3 ps at FF, against the specification's limit of 10 ps.
+``make compare_views`` (commit ``84018d6``) compares every arc of the three views with flat timing of the routed block at two
+slew conditions and finds them within 0.6 ps at SS, 0.4 ps at TT and 0.3 ps at FF, against the specification's limit of 10 ps.
 
 The port budgets of the interface chapter count from the mean clock arrival at the block's registers. Each view's header states
-it from an ideal edge at the ``clk`` pin as 239.4 ps at SS, 184.4 ps at TT and 152.3 ps at FF (``make views``, commit
-``2968b9f``), and ``make compare_views`` finds the same means in flat timing. The hand-off constraints and sign-off drive ``clk``
-through the SDC's ``BUFx4``, which puts the mean at 247.4 ps at SS (``make handoff``, commit ``2968b9f``). Of the 8.0 ps between
-the two, 3.7 ps is the load-dependent delay of the ``BUFx4`` and the rest comes from its 16.2 ps slew at the tree's first stage
+it from an ideal edge at the ``clk`` pin as 233.1 ps at SS, 180.4 ps at TT and 149.7 ps at FF (``make views``, commit
+``331d37f``), and ``make compare_views`` finds the same means in flat timing. The hand-off constraints and sign-off drive ``clk``
+through the SDC's ``BUFx4``, which puts the mean at 241.2 ps at SS (``make handoff``, commit ``84018d6``). Of the 8.0 ps between
+the two, 3.7 ps is the load-dependent delay of the ``BUFx4`` and the rest comes from its 16.3 ps slew at the tree's first stage
 (``make insertion_figures``). The arcs count from the ``clk`` pin at the slew there, so in the chip its own driver takes the
 place of the ``BUFx4``.
 
@@ -213,25 +214,25 @@ obstructs M1 to M7 over the whole outline, with the straps as pin shapes inside 
      - 0.544
      - 10.8
      - 4.160
-     - 2.151 to 144.459
+     - 2.151 to 149.589
    * - ``VDD``
      - M7
      - 10
      - 0.544
      - 10.8
      - 5.184
-     - 2.151 to 144.459
+     - 2.151 to 149.589
 
 ``flow/pdn.tcl`` sets the M7 straps at a width of 0.544 um, a spacing of 0.48 um and a pitch of 10.8 um, offset 2.0 um from the
 core's west edge at 2.16 um. The table gives them as the routed database and the abstract hold them (``tic.lef``, ``make views``,
-commit ``2968b9f``).
+commit ``331d37f``).
 
 Static IR drop
 --------------
 
 The specification's limit of 2 % a rail is the block's own share, measured from ideal supplies at its M7 straps. The chip's drop
 from its own supplies to the straps adds to it and must fit the chip's share. Sign-off (``signoff run signoff/tic.toml --record``,
-commit ``2968b9f``) gives the drops below, with every SRAM taken at 3 mW.
+commit ``331d37f``) gives the drops below, with every SRAM taken at 3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -267,11 +268,11 @@ Scan
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. They shift on ``clk`` at up to 100 MHz with ``scan_en`` high, as
 ``tic_shift.sdc`` constrains them. Each chain runs through one clock branch at a time (one of the seven gated branches of the FFT
 or one of four groups of ungated registers), so there are 10 shift paths between branches in all (``flow/scan_stitch.tcl``,
-commit ``140d8c0``). Every flip-flop is an ``SDFH`` scan flip-flop with an inverted output, so a chain of an odd number of
+``make check_floorplan`` on the placement of commit ``2340ae6``). Every flip-flop is an ``SDFH`` scan flip-flop with an inverted output, so a chain of an odd number of
 flip-flops inverts. ``scan_out`` has no defined value in functional operation.
 
 The chain lengths follow the stitching of each build. These are those of ``make scan_shift`` on the routed netlist of commit
-``140d8c0``, and the commit in the hand-off set's manifest names the build that a set belongs to.
+``2340ae6``, and the commit in the hand-off set's manifest names the build that a set belongs to.
 
 .. list-table::
    :header-rows: 1
@@ -281,24 +282,24 @@ The chain lengths follow the stitching of each build. These are those of ``make 
      - Flip-flops
      - Inverts
    * - 0
-     - 717
-     - yes
-   * - 1 to 7
-     - 718 each
+     - 736
      - no
+   * - 1 to 7
+     - 737 each
+     - yes
 
 Estimates
 ---------
 
 The SRAMs' Liberty views are typical only. The same view serves SS, TT and FF, and timing derates the SRAMs by 10 %. Figures
-that rest on these views are estimates: the static IR drop above, the power of 53.0 mW at TT of which 34.5 mW is in the SRAMs
-(``signoff run signoff/tic.toml --record``, commit ``2968b9f``), the insertion delay of the tree, the clock arrival at the SRAM clock pins, and the timing of the
+that rest on these views are estimates: the static IR drop above, the power of 55.8 mW at TT of which 34.5 mW is in the SRAMs
+(``signoff run signoff/tic.toml --record``, commit ``331d37f``), the insertion delay of the tree, the clock arrival at the SRAM clock pins, and the timing of the
 paths into and out of the SRAMs inside the block.
 
-Changes from release 1.0
-------------------------
+Changes from release 1.0 to 1.1
+-------------------------------
 
-Release 1.0 (commit ``1556dd9``) and release 1.1 have the same ports, pin order, layers, edges, modes and constraints, the same
+Release 1.0 (commit ``1556dd9``) and release 1.1 (commit ``2968b9f``) have the same ports, pin order, layers, edges, modes and constraints, the same
 function and the same 8-cycle latency. For the chip these change:
 
 .. list-table::
@@ -353,3 +354,106 @@ function and the same 8-cycle latency. For the chip these change:
 
 The chip's placement of the eight instances moves with the pitch, and its clock balancing with the views' insertion delays.
 
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 has the ports, pin order, layers, edges, modes, constraints, registers and packets of release 1.1, and the same
+transmit latency of 8 cycles in every instance. Its differentiator has 9 taps where release 1.1 had 5 (specification, section
+Sum, rounding and saturation), which makes the block larger and changes these figures for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.1
+     - 1.2
+   * - differentiator taps
+     - 5
+     - 9
+   * - outline and abutment pitch
+     - 104.544 x 146.61 um (1,936 sites, 543 rows, 2,178 M5 tracks)
+     - 108.432 x 151.74 um (2,008 sites, 562 rows, 2,259 M5 tracks)
+   * - ``clk`` on the south edge
+     - 52.284 um
+     - 54.204 um
+   * - ``dac_alarm[0]`` to ``[3]``
+     - 56.844 to 64.380 um
+     - 59.004 to 66.780 um
+   * - ``up_data``, ``up_valid`` and their ``dac_*`` partners
+     - 69.228 to 102.108 um
+     - 71.820 to 105.996 um
+   * - ``rst_n`` to the last scan pair on the north edge
+     - 3.660 to 64.140 um
+     - 3.708 to 66.540 um
+   * - west and east pins, ``obs_data[0]`` down to ``pkt_valid``
+     - 144.156 to 116.268 um
+     - 149.292 to 120.396 um
+   * - supply straps on M7
+     - 10 a net, y 2.151 to 144.459 um
+     - 10 a net at the same x, y 2.151 to 149.589 um
+   * - views' ``max_clock_tree_path`` rise, SS / TT / FF
+     - 262.5 / 198.8 / 162.2 ps
+     - 250.6 / 195.5 / 164.3 ps
+   * - views' mean clock arrival, SS / TT / FF
+     - 239.4 / 184.4 / 152.3 ps
+     - 233.1 / 180.4 / 149.7 ps
+   * - hand-off mean arrival at SS, reference pin
+     - 247.4 ps, ``u_fft/u_stage5/line[217]``
+     - 241.2 ps, ``u_fft/u_twiddle2/partial_sum_i[9]``
+   * - insertion delay at SS (estimate, latest SRAM pin)
+     - 280.0 ps
+     - 265.5 ps
+   * - scan chains
+     - 717 and 7 x 718 flip-flops
+     - 736 and 7 x 737 flip-flops
+   * - power at TT (estimate)
+     - 53.0 mW
+     - 55.8 mW
+
+The skew correction follows the new differentiator. A skew coefficient converges to the sub-DAC's skew divided by the
+differentiator's response at the carrier, and the loop gain of a skew step scales with the square of that response. The
+response, relative to the ideal slope, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 9 9 9 9 9 9 9 9
+
+   * - Carrier (GHz)
+     - 0.2
+     - 0.4
+     - 0.6
+     - 0.8
+     - 1.0
+     - 1.2
+     - 1.4
+     - 1.6
+     - 1.8
+   * - 1.2 (9 taps)
+     - 1.003
+     - 1.006
+     - 0.998
+     - 0.991
+     - 1.005
+     - 1.021
+     - 0.968
+     - 0.769
+     - 0.416
+   * - 1.1 (5 taps)
+     - 1.008
+     - 1.025
+     - 1.035
+     - 1.018
+     - 0.955
+     - 0.835
+     - 0.660
+     - 0.445
+     - 0.216
+
+Skew coefficients and the skew step's shift (``STEP_SKEW.SHIFT``) that were chosen for release 1.1 therefore do not carry
+over. At a
+carrier of 1.8 GHz, for example, the adapted coefficient is about half of release 1.1's and the loop gain 3.7 times as high,
+so a shift that gave a stable loop of gain 0.88 with 5 taps gives 3.3 with 9, and the images grow instead of settling. The chip raises
+the shift by about the base-2 logarithm of the squared ratio of the responses at its carrier (2 at 1.8 GHz), and adapts the
+skew coefficients again.

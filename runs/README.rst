@@ -145,14 +145,24 @@ SRAM timing rests on typical-only views, so every figure here is an estimate.
      - not run
      - 48,898 cells, 16,887 um² die
      - `tap-count-1.2.rst`_
+   * - release 1.2, TAPS 9, commit ``2340ae6``
+     - GDS, SIGNOFF PASS
+     - +0.018
+     - 0.000
+     - +0.0073
+     - 0
+     - 0
+     - 47,757 cells, 16,454 um² die, 1,112 hold buffers
+     - `release-1.2.rst`_
 
 The cell count by unit of the latest synthesis is in ``cell_count_synth.rst``, the mutant survivors are in ``mutants.rst``,
 ``placed.png`` shows the placement of the TAPS 5 run, and ``routed-1.0.png`` the routed layout of commit ``29b3df9`` as the
 flow's final report draws it (``make routed_picture``). The views and their comparison with flat timing are in ``views.rst``.
 Cells, area and power of release 1.0 by unit, and what can be recovered, are in ``breakdown-1.0.rst`` (``make breakdown``), and
 those of release 1.1 in ``breakdown-1.1.rst``. ``release-1.1.rst`` compares the two releases; ``worst-paths-1.0.rst`` and
-``worst-paths-1.1.rst`` hold their worst paths. ``tap-count-1.2.rst`` is the count record that sets ``TAPS`` for release 1.2. ``routed.png`` now shows release 1.1 (commit ``140d8c0``) and ``routed-1.0.png``
-release 1.0.
+``worst-paths-1.1.rst`` hold their worst paths. ``tap-count-1.2.rst`` is the count record that sets ``TAPS`` for release 1.2. ``routed.png`` now shows release 1.2 (commit ``2340ae6``), ``routed-1.1.png`` release 1.1 (commit
+``140d8c0``) and ``routed-1.0.png`` release 1.0. ``release-1.2.rst``, ``breakdown-1.2.rst`` and ``worst-paths-1.2.rst`` hold the
+record of release 1.2.
 
 .. _first-placement.rst: first-placement.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -162,3 +172,4 @@ release 1.0.
 .. _release-1.1-candidate.rst: release-1.1-candidate.rst
 .. _release-1.1.rst: release-1.1.rst
 .. _tap-count-1.2.rst: tap-count-1.2.rst
+.. _release-1.2.rst: release-1.2.rst

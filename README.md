@@ -7,7 +7,72 @@ receiver through a 256-point FFT. The chip places eight instances abutted west t
 table in [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of tic, release 1.1, commit 140d8c0](runs/routed.png)
+![Routed layout of tic, release 1.2, commit 2340ae6](runs/routed.png)
+
+## Release 1.2
+
+Release 1.2 is the RTL frozen at `2340ae6` (`TAPS` = 9) built by the flow of that commit, with the views committed in
+`331d37f` and the sign-off record of `84018d6`. The differentiator's tap count, the block's sizing parameter, was set again
+from counts of the 1.1 design at 7, 9 and 11 taps to the value whose count as placed comes nearest the estimate of about
+48,000 cells (`runs/tap-count-1.2.rst`; specification, sections Sum, rounding and saturation, and Size; review in
+`doc/design_review.rst`, DR-24 to DR-34). 9 taps predicted 47,747 cells and placed 47,757. Ports, function, latency and
+throughput are unchanged, and the skew correction follows the closer 9-tap response. `signoff run signoff/tic.toml --record`
+and `--release` on it give `SIGNOFF PASS` (29 and 30 checks). The comparison with release 1.1 by unit, the project checks,
+the open items and `make signoff` from a clean checkout are in `runs/release-1.2.rst`. What changes for the chip is listed in
+[doc/integration.rst](doc/integration.rst), section "Changes from release 1.1".
+
+## Targets and results
+
+Every figure below comes from release 1.2: the RTL and flow of commit `2340ae6` (`make final`), with the views of `331d37f`
+and the record of `84018d6`, judged by `signoff run --record` and `--release` and by the project's checks
+(`runs/release-1.2.rst`, `runs/breakdown-1.2.rst`, `runs/worst-paths-1.2.rst`).
+
+| Target | Specification | Measured | Commit and run |
+| --- | --- | --- | --- |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed with the release bars | `84018d6`, `signoff run signoff/tic.toml --release` |
+| transmit throughput | 4 samples a cycle | 4.000 | `84018d6`, bench `+test=workload` |
+| spectrum rate | one per 256 cycles | 256 cycles | `84018d6`, bench `+test=workload` |
+| transmit latency | 8 cycles, every instance and TAPS | 8 in every run; 8 at TAPS 5, 7, 9, 11, 13 | `84018d6`, bench; `tests/run_taps.sh` on the RTL of `2340ae6` |
+| setup at SS, 1.0 GHz | WNS >= 0 | +17.5 ps (func), +5.442 ns (shift) | `84018d6`, sign-off |
+| hold at FF | >= 0, 8 ps aimed at | +7.3 ps (both modes); one SRAM write data pin under 8 ps | `84018d6`, sign-off; `make hold_classes` |
+| insertion delay at SS | <= 350 ps | 265.5 ps (estimate: latest SRAM clock pin); registers 263.5 ps | `2340ae6`, `make clock_tree` |
+| skew | <= 80 ps | 42.2 ps (gated 228 to 263, free 223 to 264, SRAM 259 to 266 ps) | `2340ae6`, `make clock_tree` |
+| port skew at SS | <= 50 ps | 22.0 ps | `84018d6`, sign-off |
+| cells as placed | about 48,000 (estimate); `TAPS` set to come nearest it | 47,757 (predicted 47,747) | `2340ae6`, `make breakdown`; `runs/tap-count-1.2.rst` |
+| hold buffers | | 1,112 (64 on scan inputs, 211 on SRAM inputs, 830 functional, 7 mixed) | `2340ae6`, `make hold_classes` |
+| outline | die at most 17,600 um² (1:1.4 at 54 %) | 108.432 x 151.74 um, 16,454 um²; 54.6 % | `84018d6`, sign-off; `make check_cells` |
+| SLVT share | <= 35 % of cells | 20.3 % | `2340ae6`, `make check_cells` |
+| static IR drop | <= 2 % a rail | 1.82 % (estimate) | `84018d6`, sign-off |
+| power at TT | | 55.8 mW (estimate), of which logic and clock tree 21.3 mW and the differentiator 4.2 mW | `84018d6`, sign-off; `make breakdown` |
+| scan shift | all eight chains | 8 chains pass (736, 7 x 737 flip-flops), 10 shift paths between clock branches | `2340ae6`, `make scan_shift`, `make check_floorplan` |
+| four-state reset | no output unknown after reset | pass on RTL and synthesized netlist | `2340ae6`, `make reset_xsim` |
+| views against extracted timing | within 10 ps | within 0.6 ps at SS, 0.4 at TT, 0.3 at FF, every arc | `331d37f`, `make compare_views` |
+| abutment | pins on one track and layer, joint met at SS and FF | 52 of 52 pins on M4; flat setup +532.8 ps (SS), hold +78.5 ps (FF); through the views +532.2 and +78.8 ps, within 5.1 ps of flat on every bit | `331d37f`, `make abutment` |
+| coverage | 90 % lines and branches | 97.8 % lines, 97.9 % branches | `84018d6`, sign-off |
+| mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 20 of 20 | `84018d6`, sign-off |
+
+Figures that rest on the SRAMs' typical-only views (their timing, power and IR drop, and the insertion delay that the latest
+SRAM clock pin sets) are estimates.
+
+## State
+
+Closed: the specification, the reference model, the RTL at full size with its 1.1 recovery and the 1.2 tap count, the testbench
+with mutants answered,
+the constraints for `func` and `shift`, the flow to GDS with its post-route ECO, the whole sign-off, the project's scan shift,
+four-state reset, clock tree, cell share, hold class, floorplan, views and abutment checks, the breakdown by unit, and the
+hand-off set (`make handoff`, described in [doc/integration.rst](doc/integration.rst)). `signoff/pending` is empty.
+
+Open, and not in `signoff/pending` because no target is missed:
+- one SRAM write data pin (`u_power/u_bank0`, `wd_in[33]`) ends at +7.3 ps of hold at FF against the 8 ps that the ECO aims
+  at (`runs/worst-paths-1.2.rst`);
+- the worst setup path (+17.5 ps at SS) runs from `dac_alarm[2]` through two hold buffers that the port's minimum input delay
+  of 0 calls for;
+- three mutants survive, for the reasons in `runs/mutants.rst`;
+- release 1.0's views state output pin capacitances of up to 1.35 fF (`dac_data[0]`), which a timer adds to loads that their
+  tables already count, so they read clock-to-output a few ps late; release 1.0 is left as signed off, and the views of 1.1
+  and 1.2 state none (`runs/release-1.1.rst`);
+- the views are read correctly by OpenSTA, which keeps the late and early clock-to-output arcs apart by `sdf_cond`, and were
+  not tried with another timer (`runs/views.rst`).
 
 ## Release 1.1
 
@@ -16,13 +81,12 @@ the sign-off record of `555bc8f`, which `signoff run --record` on `2968b9f` gave
 recovered with function, latency and throughput unchanged (specification, sections FFT Structure and Size; review in
 `doc/design_review.rst`, DR-17 to DR-23), on an outline derived again from the new synthesis. `signoff run signoff/tic.toml
 --record` and `--release` on it give `SIGNOFF PASS` (29 and 30 checks), and `make signoff` from a clean checkout is recorded
-in `runs/release-1.1.rst`, with the comparison with release 1.0 by unit, the project checks and the open items. Later commits
-change documents and run records only. What changes for the chip is listed in [doc/integration.rst](doc/integration.rst),
-section "Changes from release 1.0".
+in `runs/release-1.1.rst`, with the comparison with release 1.0 by unit, the project checks and the open items. The commits after it change no design
+input up to `2340ae6`, which sets `TAPS` to 9 for release 1.2; `2968b9f` stays buildable with `make signoff` on a checkout
+of it. What changes for the chip is listed in [doc/integration.rst](doc/integration.rst),
+section "Changes from release 1.0 to 1.1".
 
-## Targets and results
-
-Every figure below comes from release 1.1: the flow of commit `140d8c0` (`make final`, 8 threads), with the views and
+Its figures come from the flow of commit `140d8c0` (`make final`, 8 threads), with the views and
 record of `2968b9f`, judged by `signoff run --record` and `--release` and by the project's checks
 (`runs/release-1.1.rst`, `runs/breakdown-1.1.rst`, `runs/worst-paths-1.1.rst`).
 
@@ -52,23 +116,6 @@ record of `2968b9f`, judged by `signoff run --record` and `--release` and by the
 
 Figures that rest on the SRAMs' typical-only views (their timing, power and IR drop, and the insertion delay that the latest
 SRAM clock pin sets) are estimates.
-
-## State
-
-Closed: the specification, the reference model, the RTL at full size and its 1.1 recovery, the testbench with mutants answered,
-the constraints for `func` and `shift`, the flow to GDS with its post-route ECO, the whole sign-off, the project's scan shift,
-four-state reset, clock tree, cell share, hold class, floorplan, views and abutment checks, the breakdown by unit, and the
-hand-off set (`make handoff`, described in [doc/integration.rst](doc/integration.rst)). `signoff/pending` is empty.
-
-Open, and not in `signoff/pending` because no target is missed:
-- one shift path (`u_tx/dac_data[18]` to `u_tx/dac_data[3]`) ends at +7.99 ps of hold at FF against the 8 ps that the ECO
-  aims at (`runs/worst-paths-1.1.rst`);
-- three mutants survive, for the reasons in `runs/mutants.rst`;
-- release 1.0's views state output pin capacitances of up to 1.35 fF (`dac_data[0]`), which a timer adds to loads that their
-  tables already count, so they read clock-to-output a few ps late; release 1.0 is left as signed off, and 1.1's views state
-  none (`runs/release-1.1.rst`);
-- the views are read correctly by OpenSTA, which keeps the late and early clock-to-output arcs apart by `sdf_cond`, and were
-  not tried with another timer (`runs/views.rst`).
 
 ## Release 1.0
 
@@ -106,9 +153,9 @@ hours, gave `SIGNOFF PASS` with the recorded figures and the committed views mat
 
 ## RTL freeze
 
-The RTL of release 1.1 is frozen as of commit `1f2b0e0`, the last change under `rtl/`; its reasons are the items of
-`runs/breakdown-1.0.rst`, named in that commit. Release 1.0's RTL was frozen at `0cbf8c6`. A later change to the RTL needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL of release 1.2 is frozen as of commit `2340ae6`, the last change under `rtl/`; its reason is the count record
+`runs/tap-count-1.2.rst`, named in that commit. Release 1.1's RTL was frozen at `1f2b0e0` and release 1.0's at `0cbf8c6`. A
+later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Tools
 
@@ -123,6 +170,7 @@ OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys, OpenROAD, V
 | `make ci` | the test command: model self-test, vectors up to date, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with its checks, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make function` | the first four of those alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages, under `build/flow`, each rerun when its inputs' content changes; `final` writes the GDS |
+| `make timing TIMING_STAGE=3_place` or `4_cts` | worst paths at SS, the transmit path's worst endpoint and the cell count by unit of that stage's database |
 | `make signoff` | the flow to GDS, the views, the whole `signoff run`, then the project checks below and the hand-off set |
 | `make scan_shift`, `make reset_xsim`, `make clock_tree`, `make check_cells` | scan shift through every chain of the final netlist, the four-state reset simulation, insertion delay and skew at SS, threshold shares and utilization |
 | `make views`, `make commit_views` | Liberty views at SS, TT and FF with the abstract, under `build/views`; the second copies them to `views/`, which the sign-off holds equal to each rebuild |
