@@ -327,3 +327,16 @@ Makefile's 8 threads, beside the other runs of this record. The clone was made a
 release) and built the flow there from an empty build folder; it was brought to ``84018d6`` before its flow ended, so that the
 sign-off step read the committed views and record. The commits between change only the views, the sign-off record and
 documents, which no flow stage reads.
+
+``make signoff`` exited with 0 after 3 h 35 min (flow 2 h 33 min from synthesis to GDS, of which detailed routing 40 min and
+the two ECO rounds 69 min, beside CI and other runs):
+
+- the ECO ended at the working build's slack on the flow SDC (setup +17.1 ps, hold +7.3 ps);
+- ``make views`` wrote the three views and the abstract byte for byte equal to those committed under ``views/``;
+- ``signoff run signoff/tic.toml`` (``-j 4``): ``SIGNOFF PASS``, 30 checks passed, ``lock`` and ``rebuilt`` among them, and
+  ``record`` with all 19 figures equal to ``runs/signoff.csv``;
+- ``make compare_views``, ``scan_shift`` (736, 7 x 737), ``reset_xsim``, ``clock_tree`` (265.5 ps, 42.2 ps), ``check_cells``,
+  ``hold_classes`` (1,112; one SRAM pin under 8 ps), ``abutment`` (views +532.2 / +78.8 ps) and ``handoff`` all passed with
+  the figures of the working build.
+
+CI (``.ci/run`` on a clean clone of ``8e0a38c`` with an empty ``HOME``) passed in 28.5 min beside the clean checkout's ECO.

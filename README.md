@@ -17,8 +17,9 @@ from counts of the 1.1 design at 7, 9 and 11 taps to the value whose count as pl
 48,000 cells (`runs/tap-count-1.2.rst`; specification, sections Sum, rounding and saturation, and Size; review in
 `doc/design_review.rst`, DR-24 to DR-34). 9 taps predicted 47,747 cells and placed 47,757. Ports, function, latency and
 throughput are unchanged, and the skew correction follows the closer 9-tap response. `signoff run signoff/tic.toml --record`
-and `--release` on it give `SIGNOFF PASS` (29 and 30 checks). The comparison with release 1.1 by unit, the project checks,
-the open items and `make signoff` from a clean checkout are in `runs/release-1.2.rst`. What changes for the chip is listed in
+and `--release` on it give `SIGNOFF PASS` (29 and 30 checks). `make signoff` from a clean checkout gave `SIGNOFF PASS` with the
+recorded figures and the committed views equal, and passed every project check. The comparison with release 1.1 by unit, the
+project checks, the open items and the clean run are in `runs/release-1.2.rst`. What changes for the chip is listed in
 [doc/integration.rst](doc/integration.rst), section "Changes from release 1.1".
 
 ## Targets and results
