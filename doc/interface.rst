@@ -292,6 +292,11 @@ Every write and read is acknowledged in the header.
      - RO
      - 0x0000
      - completed spectrum windows, modulo 65536
+   * - 0x0F
+     - ``ALARM_MASK``
+     - RW
+     - 0x0000
+     - 3:0 alarm mask of each sub-DAC (from release 1.3)
    * - 0x10 to 0x13
      - ``MEMORY_DATA0`` to ``3``
      - RO
@@ -316,7 +321,17 @@ Every write and read is acknowledged in the header.
 ``K`` values 5 to 7 act as 4, and ``SETTLE`` 0 acts as 1, but ``WINDOW`` reads back the fields as written. ``ALARM`` bit ``p``
 is set at edge ``e+1`` when ``dac_alarm[p]`` is sampled high at edge ``e``, and cleared by writing 1 to it. A set and a clearing
 write in the same cycle leave the bit set. With ``ADAPT_ENABLE`` at 1, ``STATUS.PAUSED`` is set and ``PAIR_ACTIVE`` cleared at
-edge ``e+2``. ``STATUS.INDEX`` is the coefficient under test, numbered as in `Coefficient order`_. ``STATUS.ROUNDS`` counts
+edge ``e+2`` for an unmasked bit.
+
+``ALARM_MASK`` bit ``p`` set to 1 masks sub-DAC ``p``'s alarm from the update engine. The ``ALARM`` bit still sets, holds, reads
+and clears as above, but only the unmasked bits (``ALARM & ~ALARM_MASK``) set ``PAUSED``, clear ``PAIR_ACTIVE``, abandon a
+pair or a classification window and hold the engine paused. A write to ``ALARM_MASK`` takes effect at edge ``e+2``, where ``e``
+samples the write's data word, like every other register. Call that edge ``m``. From edge ``m`` the engine sees the new set of
+unmasked bits, so ``PAUSED`` changes at ``m+1``, and a pair or classification window that the change abandons holds the base
+value on the lanes from ``m+2``, as for an alarm sampled at ``m-1``. A read returns the mask held in the cycle that ends at the
+edge that samples the read's data word, with bits 15:4 at 0. Reset clears the mask with every other register, so an alarm line
+that is still high after reset sets its ``ALARM`` bit and pauses the engine again until the mask is written. Address 0x0E stays
+unused and reads 0. ``STATUS.INDEX`` is the coefficient under test, numbered as in `Coefficient order`_. ``STATUS.ROUNDS`` counts
 completed rounds modulo 256. ``STATUS.MAP_COPY`` is the image-map copy that the update engine uses. It resets to 0, and a
 classification writes copy ``1 - MAP_COPY`` and then toggles it, so the first classification after reset writes copy 1.
 ``PAIR_ACTIVE`` is 1 while a pair runs and 0 during classification and while paused. ``PAUSED`` is 1 while ``ADAPT_ENABLE`` is 1
@@ -426,6 +441,33 @@ Requests that meet
      - takes effect at the next restart, that is the next coefficient change or the next window that the engine starts
    * - alarm and clearing write on one ``ALARM`` bit
      - the bit stays set
+   * - ``ALARM_MASK`` write taking effect at edge ``m`` and an alarm sampled at ``m-1`` on a bit that it masks
+     - the ``ALARM`` bit is set at ``m`` and reads 1; the engine never sees it, so ``PAUSED`` stays 0 and nothing is abandoned
+   * - the same, with the alarm sampled at ``m-2`` or earlier
+     - the engine sees the bit from ``m-1`` to ``m``: ``PAUSED`` is 1 from ``m`` to ``m+1``, a running pair or classification
+       window is abandoned (base value from ``m+1``) unless its update edge came before ``m+1``, and it runs again from its start
+       once every unmasked bit is clear, from ``m+1`` on if no other unmasked bit is set
+   * - ``ALARM_MASK`` write that unmasks a set bit at ``m``, and an alarm sampled at ``m-1`` on another, unmasked bit
+     - both act together as an alarm sampled at ``m-1``
+   * - ``ALARM_MASK`` write and a clearing write to ``ALARM``
+     - two writes are at least two cycles apart; each acts at its own edge ``e+2``, and the engine follows the unmasked bits
+       after each edge. Masking a set bit first and clearing it later resumes the engine at the mask edge; clearing it first
+       and masking later resumes it at the clearing edge
+   * - ``ALARM_MASK`` write that unmasks a set bit at ``m`` during a pair
+     - as an alarm sampled at ``m-1``: the pair keeps its update if its update edge ``u`` comes before ``m+2``, and the next
+       pair waits; otherwise the pair is abandoned, the base value on the lanes from ``m+2``
+   * - ``ALARM_MASK`` write that unmasks a set bit at ``m`` during a classification window, or while the classifier writes the
+       map or the mean correction runs
+     - the window is abandoned as for an alarm sampled at ``m-1``; the writing of the map or the correction finishes, and the
+       engine then pauses
+   * - ``ALARM_MASK`` write that masks every set bit at ``m`` while paused
+     - ``PAUSED`` clears at ``m+1``, and the abandoned pair or classification window runs again from its start, as after a
+       clearing write at ``m``
+   * - ``ALARM_MASK`` write while paused that leaves a set bit unmasked
+     - the engine stays paused
+   * - reset while a mask bit is set
+     - the mask returns to 0 with the reset tree (edges ``A+3`` to ``R+2``), the ``ALARM`` bits clear, and an alarm sampled high
+       after reset pauses the engine
    * - alarm while a pair or a classification window runs
      - abandoned with the perturbation removed, unless the pair's update edge comes first (see the specification's chapter on
        adaptation); resumed from its start once every ``ALARM`` bit is clear

@@ -404,6 +404,16 @@ value, and no update is made. A classification window is abandoned in the same w
 write the map finishes first. Once every ``ALARM`` bit is clear, an abandoned pair or classification window runs again from
 its start.
 
+From release 1.3 ``ALARM_MASK`` keeps the alarm of a sub-DAC whose line sticks high or chatters away from the engine. A masked
+alarm still sets and holds its ``ALARM`` bit, which reads and clears as before, but only the unmasked ``ALARM`` bits pause the
+engine, abandon a pair or a classification window and hold it paused. In the rules above, "every ``ALARM`` bit is clear" then
+reads "every unmasked ``ALARM`` bit is clear". A mask write acts on the engine at the edge at which the register takes the
+value, exactly as the setting or clearing of the ``ALARM`` bits that it unmasks or masks would at that edge: unmasking a set
+bit at edge ``m`` acts as an alarm sampled at edge ``m-1``, so a pair whose update edge comes before ``m+2`` keeps its update,
+and masking the last unmasked set bit at ``m`` acts as a clearing write that takes effect at ``m``. With the mask at 0 the
+block behaves exactly as release 1.2. The edges of each collision are listed in the interface document, section Requests that
+meet.
+
 Settling and loop delay
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -616,6 +626,98 @@ timed with those wires. The west and east pins sit at identical offsets from the
 No SRAM sits under the west-east band. Macros sit flush with the core edges, because rows under 14 um beside a macro get no
 taps, with channels wide enough for their pins and hold buffers. Signals route on M1 to M7. The power grid has rails on M1 and
 M2, straps on M5 and M6, and top straps on M7 that are the block's power pins; the chip's M8 and M9 reach them from above.
+
+Spare cells
+-----------
+
+From release 1.3 the base layers carry a pool of spare cells, so that a late functional change costs metal and via masks only.
+The pool is about 1.5 % of the cells as placed, in identical clusters on a regular grid over the standard-cell area. It is
+counted apart from the cell estimate of section Size, and it changes neither the RTL nor the outline: the outline, pins, macros,
+grid and clock entry stay those of release 1.2.
+
+A cluster holds what an ECO of the control logic needs, all in LVT, in two rows of about 3.8 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a new register, of the design's own scan type so that it is already a chain member
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 3 each
+     - decodes, enables and any other function, two levels deep
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - polarity, since the flip-flops give only QN
+   * - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - a two-way select or a register's load-or-hold input in one cell
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - a long new net, or a setup repair
+   * - ``HB4xp67_ASAP7_75t_L``
+     - 1
+     - a hold repair, the delay cell that the flow's own hold repair uses
+   * - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - the cluster's own ties, so that an ECO never runs a tie net across the block
+
+Every input of a spare gate and the D input of each spare flip-flop are tied to the cluster's ``TIELOx1``, so every spare output
+sits at a constant level and draws no switching power. Outputs are left open. The ``TIEHIx1`` drives nothing until an ECO needs
+a 1 (an unused input of a NAND2 or of a select, for example).
+
+The spare flip-flops are ordinary members of the scan chains. Their clock pin is on ``clk`` when the pool is placed, so the
+scan stitching puts them into one of the four free groups by position and the clock tree hangs them on that free branch, where
+they are balanced with the other registers and counted in skew and chain length. A free branch is used because a register made
+by an ECO must clock every cycle, and a gated branch would clock it only under that gate's enable. Scan enable is on
+``scan_en``, and the scan input and output are stitched like any other flip-flop's, so only D is tied. A register made from a
+spare therefore changes no clock or scan net, and its QN keeps driving the next scan input.
+
+The pool is placed by ``flow/spares.tcl`` right after the tap cells, before the power grid and global placement. It derives an
+even grid from the core's dimensions with a pitch of about 18.5 um (6 columns by 8 rows on the release 1.2 core, 17.35 by 18.43
+um), so that a point of the standard-cell area is within about 12.7 um of a cluster's centre. A cluster may not touch a macro,
+the macro's row halo (2 um) or the 5 um pin channel on the side that the macro's pins face, which is kept for the hold buffers
+of the SRAM inputs. A cluster that would moves just outside that keep-out, to its nearest side, when that is at most three
+quarters of a pitch away, so that the logic along the macros keeps a cluster near it. Otherwise its grid point is left out. Each cell is put on the next free sites of its row, past the tap cells, and
+marked ``LOCKED``, so that global and detailed placement treat it as fixed. The spares are not marked don't-touch, because a
+don't-touch flip-flop stops the clock tree builder. The script writes the name, master, place and orientation of every spare to
+``spares.txt`` in the flow's results, and ``make check_floorplan`` holds the database at every stage to that record (count by
+master, master, place, orientation and fixed status). ``make check_floorplan_fault`` moves one spare by a site and resizes
+another in memory, and the check must fail on both.
+
+On release 1.2's core the grid gives 46 clusters (10 of them moved off a keep-out), 736 cells (92 flip-flops) and 87.2 um\ :sup:`2`
+of cell area. The starting utilization rises from 54.0 % to 54.6 %. ``make check_floorplan`` also measures, for each unit, the
+distance from its cells to the nearest cluster and fails if 5 % of a unit's cells lie more than 15 um away.
+
+Metal-only changes
+------------------
+
+A functional change after the base layers are made follows the requirements' ECO rule. The base is frozen: its RTL and flow
+scripts stay as they are and rebuild its routed database. The change is an RTL and testbench patch in ``eco/NAME/``, which
+``make eco_sources`` applies to copies under ``build/eco/NAME``, and the ECO is a flow stage on the base's routed database with
+its own sign-off configuration. The procedure is:
+
+1. Start from the base's ``6_final.odb`` with the parasitics that its final report extracted in a session of its own. Extracting
+   in the ECO's session would rewrite every wire of the database ahead of the edits.
+2. Synthesize the patched RTL (``make eco_synth``). This netlist is the reference of the ECO's equivalence check, and the new
+   registers keep their RTL names there.
+3. Write the change as a list of gates of the spare masters, in ``eco/NAME/eco.tcl``. For each gate the script takes the free
+   spare of that master nearest to the cells that the gate's nets already connect, and rewires its pins from the tie net to the
+   new nets. Base nets are found by name (ports and module-level nets such as ``alarm_any``) or as the QN net of a register found
+   by its RTL name. Where a base net gets a new driver, its old driver moves to a new net or is left open. No base cell is added,
+   moved, resized or removed, and the script stops if one is.
+4. Route the nets that the edits touched, with every other wire and the clock nets kept as routed. A pin that loses its access
+   points stops the router (DRT-1231) on a net that was not touched, and that net's wires are then destroyed and routed again.
+   If the router still leaves DRC violations, every signal net is routed again, the clock nets still kept.
+5. Time the result at SS and FF from the ECO's own extraction. A setup or hold miss on a new path is mended with spare cells
+   only: a spare ``BUFx2`` or ``HB4xp67`` is added to the gate list on the failing net, and the stage runs again.
+6. Write the final database, netlist, SPEF and GDS as the base's final stage does, and sign off with the ECO's configuration,
+   whose ``[frozen]`` table holds the base layers, ports, pins, pin order and outline against the base's routed database, and
+   whose goals hold the cells added, removed, resized and moved at 0 and bound the nets routed again.
 
 Size
 ----
