@@ -4,10 +4,21 @@ PYTHON ?= python3
 
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 FLOW_WORK ?= $(CURDIR)/build/flow
-RESULTS = $(FLOW_WORK)/results/asap7/tic/base
-LOGS = $(FLOW_WORK)/logs/asap7/tic/base
-REPORTS = $(FLOW_WORK)/reports/asap7/tic/base
 STAMPS = $(FLOW_WORK)/stamps
+BASE_RESULTS = $(FLOW_WORK)/results/asap7/tic/base
+
+# The checks below the flow judge one revision of the routed design: the base, or the base
+# with the metal-only ECO (alarm_mask), which is the hand-off.
+REVISION ?= base
+RESULTS = $(FLOW_WORK)/results/asap7/tic/$(REVISION)
+REPORTS = $(FLOW_WORK)/reports/asap7/tic/$(REVISION)
+REVISION_DONE_base = $(STAMPS)/final.done
+REVISION_DONE_alarm_mask = $(STAMPS)/eco_alarm_mask.done
+REVISION_DONE = $(REVISION_DONE_$(REVISION))
+COMMITTED_VIEWS_base = views/base
+COMMITTED_VIEWS_alarm_mask = views
+SIGNOFF_CONFIG_base = signoff/tic.toml
+SIGNOFF_CONFIG_alarm_mask = signoff/tic_alarm_mask.toml
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can change it.
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which SDFH replaces.
@@ -21,13 +32,13 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # stage inputs, compared by content
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk flow/synth.tcl flow/tic_func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl \
-	flow/scan_replace.tcl flow/pdn.tcl flow/check_supply.tcl
+	flow/scan_replace.tcl flow/spares.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/scan_stitch.tcl flow/check_flow.tcl
 CTS_INPUTS = flow/cts.mk flow/clock_common.tcl flow/clock_trunk.tcl flow/post_cts.tcl
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl
 
-.PHONY: synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree insertion_figures check_cells hold_classes breakdown worst_paths views compare_views compare_views_fault commit_views abutment handoff function picture routed_picture early check_floorplan check_floorplan_fault timing clean_flow FORCE
+.PHONY: revision_signoff synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree insertion_figures check_cells hold_classes breakdown worst_paths views compare_views compare_views_fault commit_views abutment handoff function picture routed_picture early check_floorplan check_floorplan_fault timing clean_flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -73,7 +84,7 @@ $(STAMPS)/eco.sum: FORCE
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(ORFS) clean_synth
 	$(ORFS) synth
-	$(PYTHON) scripts/count_cells.py $(RESULTS)/1_2_yosys.v > $(FLOW_WORK)/cell_count.rst
+	$(PYTHON) scripts/count_cells.py $(BASE_RESULTS)/1_2_yosys.v > $(FLOW_WORK)/cell_count.rst
 	cat $(FLOW_WORK)/cell_count.rst
 	touch $@
 
@@ -113,8 +124,8 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 # the last timing misses, repaired on the routed database with its extracted parasitics
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.sum
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	cp $(BASE_RESULTS)/5_4_eco.odb $(BASE_RESULTS)/5_route.odb
+	cp $(BASE_RESULTS)/5_4_eco.sdc $(BASE_RESULTS)/5_route.sdc
 	touch $@
 
 # final report, netlist and GDS
@@ -123,6 +134,74 @@ $(STAMPS)/final.done: $(STAMPS)/eco.done
 	$(ORFS) do-gds
 	touch $@
 
+# metal-only ECO: the alarm mask
+# The base's RTL, bench, model and vectors are copied under build/eco and patched there, so
+# that rtl/, tb/, model/ and tests/cases/ stay frozen.
+ECO = alarm_mask
+ECO_SOURCES = $(CURDIR)/build/eco/$(ECO)
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL_FILES = $(patsubst $(CURDIR)/rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/tic/$(ECO)
+ORFS_ECO = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO) \
+	TIC_ROOT=$(CURDIR) TIC_RTL_FILES="$(ECO_RTL_FILES)" \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: eco_sources eco_synth eco_$(ECO) eco_final route_diff route_diff_fault
+eco_sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r design.json rtl tb model tests $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; \
+	done
+
+$(STAMPS)/eco_synth.sum: eco_sources
+	@mkdir -p $(STAMPS)
+	@{ cat $(ECO_RTL_FILES) flow/config.mk flow/synth.mk flow/synth.tcl flow/tic_func.sdc; echo '$(DONT_USE_CELLS)'; } \
+		| sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the patched RTL's synthesis, which the ECO's equivalence check compares against
+$(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.sum
+	$(ORFS_ECO) clean_synth
+	$(ORFS_ECO) synth
+	touch $@
+
+$(STAMPS)/eco_$(ECO).sum: FORCE
+	@mkdir -p $(STAMPS)
+	@cat eco/$(ECO)/eco.tcl eco/$(ECO)/eco_route.tcl | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the ECO on the base's routed database, then its final report, netlist and GDS
+$(STAMPS)/eco_$(ECO).done: $(STAMPS)/final.done $(STAMPS)/eco_synth.done $(STAMPS)/eco_$(ECO).sum
+	rm -f $@
+	mkdir -p $(ECO_RESULTS)
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/7_0_base.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/7_0_base.sdc
+	cp $(BASE_RESULTS)/6_final.spef $(ECO_RESULTS)/7_0_base.spef
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO)/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(ORFS_ECO) do-6_report do-gds
+	touch $@
+
+# nets that the ECO routed again, against the base, with the clock nets held as routed
+route_diff: $(STAMPS)/eco_$(ECO).done
+	$(PYTHON) scripts/route_diff.py $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+		--out $(FLOW_WORK)/route_diff_$(ECO).txt --clock-changes 0
+
+# the same on an ECO whose first clock net has one point moved, which must fail
+route_diff_fault: $(STAMPS)/eco_$(ECO).done
+	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); start = text.index('(', text.index('ROUTED', \
+		text.index('+ USE CLOCK'))); open(sys.argv[2], 'w').write(text[:start] + '( 1 ' + text[start + 1:])" \
+		$(ECO_RESULTS)/6_final.def $(FLOW_WORK)/route_diff_fault.def
+	! $(PYTHON) scripts/route_diff.py $(BASE_RESULTS)/6_final.def $(FLOW_WORK)/route_diff_fault.def --clock-changes 0 \
+		> $(FLOW_WORK)/route_diff_fault.log
+	grep -q '^FAIL: .* clock nets changed their wires' $(FLOW_WORK)/route_diff_fault.log
+
+eco_synth: $(STAMPS)/eco_synth.done
+eco_$(ECO): $(STAMPS)/eco_$(ECO).done
+eco_final: $(STAMPS)/eco_$(ECO).done
+
 # worst paths at the slow corner and the cell count of a stage (3_place by default, or 4_cts)
 TIMING_STAGE ?= 3_place
 timing: $(STAMPS)/place.done
@@ -130,18 +209,24 @@ timing: $(STAMPS)/place.done
 		TIC_TIMING_ODB=$(TIMING_STAGE).odb TIC_TIMING_SDC=$(TIMING_STAGE).sdc
 
 # checks on the placed design
-PLACED_ODB ?= $(RESULTS)/3_place.odb
+PLACED_ODB ?= $(BASE_RESULTS)/3_place.odb
 EARLY_OUT ?= $(FLOW_WORK)/early
 
 check_floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-		TIC_CHECK_ODB=$(PLACED_ODB)
+		TIC_CHECK_ODB=$(PLACED_ODB) TIC_CHECK_SPARES=$(BASE_RESULTS)/spares.txt
 
 # the same check with an M5 obstruction over each macro, which must fail on the dac_* pins above them
 check_floorplan_fault:
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault \
-		TIC_CHECK_ODB=$(PLACED_ODB) TIC_CHECK_FAULT=macro_m5 > $(FLOW_WORK)/check_floorplan_fault.log 2>&1
+		TIC_CHECK_ODB=$(PLACED_ODB) TIC_CHECK_SPARES=$(BASE_RESULTS)/spares.txt TIC_CHECK_FAULT=macro_m5 \
+		> $(FLOW_WORK)/check_floorplan_fault.log 2>&1
 	grep -q '^FAIL: dac_.* lies over .*, which blocks M5' $(FLOW_WORK)/check_floorplan_fault.log
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_spare_fault \
+		TIC_CHECK_ODB=$(PLACED_ODB) TIC_CHECK_SPARES=$(BASE_RESULTS)/spares.txt TIC_CHECK_FAULT=spare \
+		> $(FLOW_WORK)/check_floorplan_spare_fault.log 2>&1
+	grep -q '^FAIL: spare .* as the pool script placed it' $(FLOW_WORK)/check_floorplan_spare_fault.log
+	test $$(grep -c '^FAIL: spare .* as the pool script placed it' $(FLOW_WORK)/check_floorplan_spare_fault.log) = 2
 
 early:
 	signoff run signoff/tic.toml --early $(PLACED_ODB) --out $(EARLY_OUT)
@@ -156,6 +241,8 @@ function:
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 	signoff run signoff/tic.toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/ci-function
+	$(MAKE) eco_sources
+	signoff run signoff/tic_alarm_mask.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci-function-$(ECO)
 
 ci: function
 	$(MAKE) place
@@ -166,12 +253,17 @@ ci: function
 # project checks on the netlists
 CHECKS = $(CURDIR)/build/checks
 
-scan_shift: $(STAMPS)/final.done
-	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v --out $(CHECKS)/scan_shift
+scan_shift: $(REVISION_DONE)
+	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v --out $(CHECKS)/$(REVISION)/scan_shift
 
-reset_xsim: $(STAMPS)/synth.done
-	$(PYTHON) scripts/reset_xsim.py --out $(CHECKS)/reset_rtl
-	$(PYTHON) scripts/reset_xsim.py --netlist $(RESULTS)/1_2_yosys.v --out $(CHECKS)/reset_synth
+REVISION_SYNTH_base = $(STAMPS)/synth.done
+REVISION_SYNTH_alarm_mask = $(STAMPS)/eco_synth.done
+REVISION_ROOT_base = $(CURDIR)
+REVISION_ROOT_alarm_mask = $(CURDIR)/build/eco/alarm_mask
+reset_xsim: $(REVISION_SYNTH_$(REVISION))
+	$(PYTHON) scripts/reset_xsim.py --root $(REVISION_ROOT_$(REVISION)) --out $(CHECKS)/$(REVISION)/reset_rtl
+	$(PYTHON) scripts/reset_xsim.py --root $(REVISION_ROOT_$(REVISION)) --netlist $(RESULTS)/1_2_yosys.v \
+		--out $(CHECKS)/$(REVISION)/reset_synth
 
 # insertion delay and skew at SS, from the routed database and its parasitics
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
@@ -184,7 +276,7 @@ clock_tree:
 INSERTION ?= $(CURDIR)/build/insertion
 INSERTION_ODB ?= $(RESULTS)/6_final.odb
 INSERTION_SPEF ?= $(RESULTS)/6_final.spef
-INSERTION_VIEWS ?= $(CURDIR)/views
+INSERTION_VIEWS ?= $(CURDIR)/$(COMMITTED_VIEWS_$(REVISION))
 insertion_figures:
 	for corner in SS TT FF; do \
 		$(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/insertion_figures.tcl RUN_LOG_NAME_STEM=insertion_$$corner \
@@ -212,7 +304,7 @@ hold_classes:
 BREAKDOWN ?= $(CURDIR)/build/breakdown
 BREAKDOWN_ODB ?= $(RESULTS)/6_final.odb
 BREAKDOWN_SPEF ?= $(RESULTS)/6_final.spef
-BREAKDOWN_SIGNOFF ?= $(SIGNOFF_OUT)/tic
+BREAKDOWN_SIGNOFF ?= $(SIGNOFF_OUT)/$(REVISION)
 breakdown:
 	$(PYTHON) scripts/breakdown.py --netlist $(RESULTS)/1_2_yosys.v --odb $(BREAKDOWN_ODB) --spef $(BREAKDOWN_SPEF) \
 		--sdc flow/tic_func.sdc --signoff $(BREAKDOWN_SIGNOFF) --limits signoff/tic.limits.toml \
@@ -231,53 +323,62 @@ worst_paths:
 		TIC_PATHS_ODB=$(PATHS_ODB) TIC_PATHS_SPEF=$(PATHS_SPEF_FF) TIC_PATHS_CORNER=FF TIC_PATHS_OUT=$(WORST_PATHS)
 	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS) --out $(WORST_PATHS)/worst_paths.rst
 
-# The whole sign-off on the routed design, then the project's own checks. Every step runs
-# even when an earlier one fails, and the target fails if any did.
-# The views come first, because the sign-off holds the committed ones equal to them.
-signoff: $(STAMPS)/final.done
+# The whole sign-off of both revisions, each followed by the project's own checks on it, then
+# the hand-off set of the ECO revision. Every step runs even when an earlier one fails, and
+# the target fails if any did. The views come first, because the sign-off holds the committed
+# ones equal to them.
+signoff: $(STAMPS)/final.done $(STAMPS)/eco_alarm_mask.done
+	status=0; \
+	$(MAKE) revision_signoff REVISION=base || status=1; \
+	$(MAKE) revision_signoff REVISION=alarm_mask || status=1; \
+	$(MAKE) handoff REVISION=alarm_mask || status=1; \
+	exit $$status
+
+revision_signoff: $(REVISION_DONE)
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/tic.toml -j 4 --out $(SIGNOFF_OUT)/tic || status=1; \
+	signoff run $(SIGNOFF_CONFIG_$(REVISION)) -j 4 --out $(SIGNOFF_OUT)/$(REVISION) || status=1; \
 	$(MAKE) compare_views || status=1; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) reset_xsim || status=1; \
 	$(MAKE) clock_tree || status=1; \
 	$(MAKE) check_cells || status=1; \
 	$(MAKE) hold_classes || status=1; \
+	$(MAKE) check_floorplan PLACED_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) abutment || status=1; \
-	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# hand-off timing views at SS, TT and FF, one session a corner, side by side, and the abstract
-VIEWS ?= $(CURDIR)/build/views
-views: $(STAMPS)/views.done
+# timing views at SS, TT and FF, one session a corner, side by side, and the abstract
+VIEWS ?= $(CURDIR)/build/views/$(REVISION)
+views: $(STAMPS)/views_$(REVISION).done
 
 $(STAMPS)/views.sum: FORCE
 	@mkdir -p $(STAMPS)
 	@cat scripts/timing_views.tcl | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(STAMPS)/views.done: $(STAMPS)/final.done $(STAMPS)/views.sum
+$(STAMPS)/views_$(REVISION).done: $(REVISION_DONE) $(STAMPS)/views.sum
 	rm -f $@
 	mkdir -p $(VIEWS)
 	pids=; for corner in SS TT FF; do \
-		$(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/timing_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+		$(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/timing_views.tcl RUN_LOG_NAME_STEM=views_$(REVISION)_$$corner \
 			TIC_VIEW_CORNER=$$corner TIC_VIEWS=$(VIEWS) TIC_VIEW_ODB=$(RESULTS)/6_final.odb \
-			TIC_VIEW_SPEF=$(RESULTS)/6_final.spef > $(FLOW_WORK)/views_$$corner.log 2>&1 & \
+			TIC_VIEW_SPEF=$(RESULTS)/6_final.spef > $(FLOW_WORK)/views_$(REVISION)_$$corner.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	tail -n 3 $(FLOW_WORK)/views_*.log; test $$status = 0
+	tail -n 3 $(FLOW_WORK)/views_$(REVISION)_*.log; test $$status = 0
 	touch $@
 
-# the views as committed under views/, from the last build
+# the views as committed, the base's under views/base and the hand-off's under views/
 commit_views: views
-	cp $(VIEWS)/tic_SS.lib $(VIEWS)/tic_TT.lib $(VIEWS)/tic_FF.lib $(VIEWS)/tic.lef views/
+	mkdir -p $(COMMITTED_VIEWS_$(REVISION))
+	cp $(VIEWS)/tic_SS.lib $(VIEWS)/tic_TT.lib $(VIEWS)/tic_FF.lib $(VIEWS)/tic.lef $(COMMITTED_VIEWS_$(REVISION))/
 
 # every port arc of the views against flat timing of the routed block, within 10 ps
 compare_views: views
 	$(PYTHON) scripts/compare_views.py --views $(VIEWS) --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
-		--out $(CURDIR)/build/compare_views
+		--out $(CURDIR)/build/compare_views/$(REVISION)
 
 # the same comparison on an SS view with one hold arc moved by 11 ps, which it must fail on that arc
 compare_views_fault: views
@@ -288,7 +389,7 @@ compare_views_fault: views
 
 # two instances side by side: pins across the joint, and its timing through the views and flat
 abutment: views
-	$(PYTHON) scripts/abutment.py --views $(VIEWS) --out $(CURDIR)/build/abutment
+	$(PYTHON) scripts/abutment.py --views $(VIEWS) --odb $(RESULTS)/6_final.odb --out $(CURDIR)/build/abutment/$(REVISION)
 
 # hand-off set: files, constraints written by the timer, pin order and checksums. It fails on a
 # missing file or one older than the design, and runs no stage of the flow: run make views first.
@@ -299,7 +400,7 @@ handoff: $(foreach stage,synth floorplan place cts route eco,$(STAMPS)/$(stage).
 
 # the routed layout as the flow's final report draws it, made small
 ROUTED_PICTURE ?= $(FLOW_WORK)/routed.png
-routed_picture: $(STAMPS)/final.done
+routed_picture: $(REVISION_DONE)
 	convert $(REPORTS)/final_routing.webp.png -resize 420x -colors 64 $(ROUTED_PICTURE)
 
 clean_flow:

@@ -9,6 +9,8 @@ export FOOTPRINT_TCL = $(TIC_ROOT)/flow/pins.tcl
 # scan flops, macros and grid
 export POST_FLOORPLAN_TCL = $(TIC_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TIC_ROOT)/flow/macros.tcl
+# spare pool, placed and fixed once the rows and taps stand
+export POST_TAPCELL_TCL = $(TIC_ROOT)/flow/spares.tcl
 export PDN_TCL = $(TIC_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(TIC_ROOT)/flow/check_supply.tcl
 

@@ -358,6 +358,108 @@ if {$crossings > $crossing_bound} {
     fail "$crossings shift paths cross between clock branches, more than $crossing_bound"
 }
 
+# spare pool: each spare with the master, place and orientation that the pool script gave it.
+# TIC_CHECK_FAULT=spare moves one spare by a site and resizes another, in memory, to see this
+# part fail.
+set pool_file $::env(TIC_CHECK_SPARES)
+if {![file exists $pool_file]} {
+    fail "no spare pool record $pool_file"
+    set pool {}
+} else {
+    set channel [open $pool_file]
+    set pool [split [string trim [read $channel]] "\n"]
+    close $channel
+}
+if {[info exists ::env(TIC_CHECK_FAULT)] && $::env(TIC_CHECK_FAULT) eq "spare"} {
+    set moved [$block findInst [lindex $pool 0 0]]
+    lassign [$moved getLocation] x y
+    $moved setLocation [expr {$x + 54}] $y
+    foreach line $pool {
+        if {[string match NAND2x1* [lindex $line 1]]} {
+            [$block findInst [lindex $line 0]] swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_L]
+            break
+        }
+    }
+}
+set pool_masters [dict create]
+set spare_names [dict create]
+foreach line $pool {
+    if {[llength $line] != 5} {
+        fail "spare pool record line '$line' does not read as name, master, x, y, orientation"
+        continue
+    }
+    lassign $line name master x y orient
+    dict incr pool_masters $master
+    dict set spare_names $name 1
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "spare $name is missing"
+        continue
+    }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now ne [list $master $x $y $orient]} {
+        fail "spare $name is $now, not $master $x $y $orient as the pool script placed it"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "spare $name is [$inst getPlacementStatus], not fixed"
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![dict exists $spare_names [$inst getName]]} {
+        fail "[$inst getName] is not in the spare pool record"
+    }
+}
+set counts {}
+dict for {master count} $pool_masters {
+    lappend counts "$count $master"
+}
+puts "spare pool: [llength $pool] cells, [join $counts {, }]"
+if {[llength $pool] == 0} {
+    fail "the spare pool is empty"
+}
+
+# Distance from each unit's cells to the nearest cluster: 95 % of them within 15 um.
+set clusters [dict create]
+foreach line $pool {
+    set inst [$block findInst [lindex $line 0]]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    dict lappend clusters [regsub {_[0-9]+$} [lindex $line 0] {}] \
+        [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set centres {}
+dict for {name points} $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    lappend centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+set reach [dict create]
+foreach inst $cells {
+    set name [$inst getName]
+    if {[string match spare_* $name] || ![string match */* $name]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest 1e12
+    foreach centre $centres {
+        set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+    dict lappend reach [lindex [split $name /] 0] $nearest
+}
+dict for {unit distances} $reach {
+    set distances [lsort -real $distances]
+    set high [lindex $distances [expr {int(0.95 * ([llength $distances] - 1))}]]
+    puts [format "spare pool: %s, 95 %% of %d cells within %.1f um of a cluster, farthest %.1f um" $unit \
+        [llength $distances] [expr {$high / $dbu}] [expr {[lindex $distances end] / $dbu}]]
+    if {$high > 15.0 * $dbu} {
+        fail [format "%s has 5 %% of its cells more than %.1f um from a spare cluster" $unit [expr {$high / $dbu}]]
+    }
+}
+
 # routing layers: signals on M2 to M7 over the cells' M1, supplies no higher than M7
 if {$::env(MIN_ROUTING_LAYER) ne "M2" || $::env(MAX_ROUTING_LAYER) ne "M7"} {
     fail "signals route on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not M2 to M7"
