@@ -38,9 +38,9 @@ stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis"
 
 [[rebuilt]]
-committed = "views/tic_*.lib"
-built = "build/views/tic_*.lib"
+committed = "views/base/tic_*.lib"
+built = "build/views/base/tic_*.lib"
 
 [[rebuilt]]
-committed = "views/tic.lef"
-built = "build/views/tic.lef"
+committed = "views/base/tic.lef"
+built = "build/views/base/tic.lef"

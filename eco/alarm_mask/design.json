@@ -1,0 +1,89 @@
+{
+  "top": "tic",
+  "files": [
+    "build/eco/alarm_mask/rtl/tic_clock_gate.v",
+    "build/eco/alarm_mask/rtl/tic_sram_1p.v",
+    "build/eco/alarm_mask/rtl/tic_sram_2p.v",
+    "build/eco/alarm_mask/rtl/tic_reset.v",
+    "build/eco/alarm_mask/rtl/tic_diff.v",
+    "build/eco/alarm_mask/rtl/tic_lane.v",
+    "build/eco/alarm_mask/rtl/tic_tx.v",
+    "build/eco/alarm_mask/rtl/tic_obs_port.v",
+    "build/eco/alarm_mask/rtl/tic_fft_butterfly.v",
+    "build/eco/alarm_mask/rtl/tic_fft_carry_save.v",
+    "build/eco/alarm_mask/rtl/tic_fft_stage.v",
+    "build/eco/alarm_mask/rtl/tic_fft_split_stage.v",
+    "build/eco/alarm_mask/rtl/tic_fft_memory_stage.v",
+    "build/eco/alarm_mask/rtl/tic_fft_twiddle.v",
+    "build/eco/alarm_mask/rtl/tic_fft_twiddles.v",
+    "build/eco/alarm_mask/rtl/tic_fft.v",
+    "build/eco/alarm_mask/rtl/tic_packet_port.v",
+    "build/eco/alarm_mask/rtl/tic_registers.v",
+    "build/eco/alarm_mask/rtl/tic_power.v",
+    "build/eco/alarm_mask/rtl/tic_classifier.v",
+    "build/eco/alarm_mask/rtl/tic_update.v",
+    "build/eco/alarm_mask/rtl/tic.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tic_tb",
+    "files": [
+      "build/eco/alarm_mask/tb/tic_tb_chain.sv",
+      "build/eco/alarm_mask/tb/tic_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=transmit",
+      "+test=transmit +case=fine_skew",
+      "+test=fft",
+      "+test=frames",
+      "+test=registers",
+      "+test=reset",
+      "+test=classify",
+      "+test=adapt",
+      "+test=adapt +case=limits",
+      "+test=collisions",
+      "+test=alarm_mask"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/alarm_mask/model/tic_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram7_128x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/tic_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_samples_per_cycle",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
