@@ -247,3 +247,108 @@ change (sections Sum, rounding and saturation, Transmit pipeline, Floorplan and 
      - low
      - The text and the basis say what the 1.2 plan's rows hold.
      - specification, section Size
+
+Release 1.3
+-----------
+
+Release 1.3 adds the spare pool and, as its first metal-only change, ``ALARM_MASK``. DR-35 to DR-38 are faults of the plan
+for this release, found before its work began. DR-39 to DR-44 come from the review of its specification (sections Spare
+cells, Metal-only changes and Alarms, and the interface chapter's ``ALARM_MASK`` text and rows of Requests that meet), made
+by a reader who did not write it. The ECO's figures below are estimates, made on the base after the clock tree with
+placement parasitics and the edits of ``eco/alarm_mask/eco.tcl`` applied in memory, not on a routed ECO.
+
+Recomputed without a fault: the pool covers 46 clusters of 1.895 um\ :sup:`2` (87.2 um\ :sup:`2`, utilization 54.0 % to
+54.6 %), every unit has its cells within 12.7 um of a cluster, the 92 spare flip-flops arrive at 285 to 344 ps at SS,
+inside the range of the other registers, the mask registers meet hold at FF by 26.2 ps and the new ``alarm_any`` path meets
+setup at SS by 231.9 ps, and the all-LVT pool lowers the SLVT share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - The locked testbench writes FFFF, 0000, A5A5 and 5A5A to 0x0E as an unused address and expects 0 back. With
+       ``ALARM_MASK`` at 0x0E the last write leaves 0x000A, so ``+test=registers`` fails on the patched RTL.
+     - high
+     - ``ALARM_MASK`` is at 0x0F, which the locked bench reads only after reset, where 0 is expected. 0x0E stays unused.
+     - ``+test=registers`` of the locked bench on the patched RTL
+   * - DR-36
+     - A spare flip-flop with its clock and scan enable tied never shifts, so scan shift, the floorplan check and the clock
+       check fail. Kept out of the chains, a mask register made from it would be outside every chain.
+     - high
+     - Spare flip-flops are ordinary chain members on a free branch, with scan enable on ``scan_en`` and only D tied. They are
+       fixed but not don't-touch.
+     - ``make check_floorplan`` and ``make scan_shift`` on the base and the ECO revision
+   * - DR-37
+     - A goal on spare use by type names no figure of the command, allow entries written ahead match no finding, and mutants
+       cannot be drawn in the mask lines, so ``--release`` fails.
+     - medium
+     - The ECO's goals are the ``frozen`` figures, spare use goes in the run record, and faults planted in the mask logic
+       must fail ``bench``.
+     - ``signoff/tic_alarm_mask.toml`` with its ``[frozen]`` goals and ``[[fault]]`` entries
+   * - DR-38
+     - Routing only the touched nets of the release 1.1 ECO stopped twice and left 435 DRC violations on 251 nets, and an
+       ECO stage without a fallback stops ``make``.
+     - medium
+     - The touched nets are routed with the clock nets kept, a net whose pin loses access is routed again, and every signal
+       net is routed again if DRC remains. Both attempts are recorded.
+     - the ECO's routing attempts in the run record of release 1.3
+   * - DR-39
+     - The gate list takes the nearest free spare in its own order, so the decode and mask gates use up the NAND2 cells
+       round ``tic_registers`` first. For ``read_data[2]`` the inverter lands at (63.9, 66.6) and the NAND2 at (27.8, 85.2),
+       and the wire from the read mux to ``east_pkt_data[2]`` grows from 55 um to about 130 um. The path from
+       ``instance_id[2]`` (IDENT) to ``east_pkt_data[2]`` goes from +124.4 ps to -27.6 ps at SS. A spare buffer on the
+       failing net, the remedy of step 5, does not remove the detour.
+     - high
+     - ``eco/alarm_mask/eco.tcl`` takes the spares of the registers first, then of the read-back path, then the rest (worst
+       of the four bits +40.9 ps at SS, estimate). The specification's step 3 says so, and step 5 allows a nearer spare as
+       well as a buffer.
+     - setup at SS in the sign-off of ``tic_alarm_mask.toml``, spares by gate in the run record of release 1.3
+   * - DR-40
+     - The four clusters within 15 um of the patch's registers (11.0 to 14.6 um) hold 12 NAND2, 12 NOR2, 8 INV, 8 SDFH and
+       4 OAI22. The ECO needs 15 NAND2, 11 NOR2, 11 INV, 5 SDFH and 4 OAI22, so it spreads over ten clusters, one gate
+       (``read_mask_n_3``) 33 um west of the register file, and leaves no OAI22 near ``tic_registers`` for a later change.
+     - medium
+     - Not changed in the pool of release 1.3, because the cluster is in the base layers already built. The change fits in
+       ten clusters with its timing met (run record of release 1.3), and the spares used and left by master are recorded
+       there. A later pool should hold four NAND2 and four INV a cluster, and a later ECO may use a NAND2 or NOR2 with one
+       input on its tie as an inverter.
+     - spares used and left by master in the ECO's log, ``make check_floorplan`` (count by master)
+   * - DR-41
+     - With ``ALARM_MASK`` at 0x0001, ``ADAPT_ENABLE`` at 1 and a pulse on ``dac_alarm[0]``, ``ALARM`` reads 0x0001 and the
+       engine runs, so ``STATUS`` reads ``PAUSED`` 0 and ``PAIR_ACTIVE`` 1. The interface still defines ``PAUSED`` as 1 while
+       any ``ALARM`` bit is set, section Rounds lets rounds run only while no ``ALARM`` bit is set, and the row for an alarm
+       during a pair resumes it once every ``ALARM`` bit is clear.
+     - medium
+     - The three sentences name unmasked ``ALARM`` bits.
+     - ``+test=alarm_mask``
+   * - DR-42
+     - The row for an alarm sampled at ``m-2`` or earlier on a bit that the mask write masks gives the edges of ``m-2``
+       only. With the alarm sampled at ``m-5`` the engine sees the bit from ``m-4``, ``PAUSED`` is 1 from ``m-3`` to ``m+1``
+       and the lanes hold the base value from ``m-2``, where the row gives ``m`` and ``m+1``.
+     - medium
+     - The row counts from the alarm edge ``e``: the engine sees the bit from ``e+1`` to ``m``, ``PAUSED`` is 1 from ``e+2``
+       to ``m+1``, and a pair keeps its update only if ``u`` comes before ``e+3``.
+     - ``+test=alarm_mask``, with the alarm three or more edges ahead of the mask edge
+   * - DR-43
+     - The ECO touches 78 nets, but if that attempt leaves DRC step 4 routes all of the 50,848 signal nets again. A goal
+       bounding the nets routed again then either fails the release or is set so high that it checks nothing, and
+       ``tic_alarm_mask.toml`` has no such goal.
+     - medium
+     - ``tic_alarm_mask.toml`` bounds ``nets_rerouted`` by the first attempt (the touched nets plus those routed again after
+       DRT-1231). A full reroute would then stay listed in ``signoff/pending`` with its figure, and the integration notes
+       would say that every metal and via mask changes.
+     - goals in the sign-off of ``tic_alarm_mask.toml``, the ECO's routing attempts in the run record of release 1.3
+   * - DR-44
+     - ``alarm_sample`` has no reset, so a pulse on ``dac_alarm[1]`` sampled at ``R+2`` sets ``ALARM`` bit 1 at ``R+3``,
+       while the Reset table accepts the first input at ``R+3``. After reset ``ADAPT_ENABLE`` is 0, so an alarm still
+       high leaves ``PAUSED`` at 0, while the reset row for ``ALARM_MASK`` says that it pauses the engine.
+     - low
+     - The Reset table states that ``dac_alarm`` is taken from ``R+2``, since the RTL is frozen, and the row says that the
+       engine pauses once ``ADAPT_ENABLE`` is set again.
+     - ``+test=alarm_mask`` (reset with the mask set and an alarm line held high); the ``R+2`` sample is not tested

@@ -330,12 +330,13 @@ samples the write's data word, like every other register. Call that edge ``m``. 
 unmasked bits, so ``PAUSED`` changes at ``m+1``, and a pair or classification window that the change abandons holds the base
 value on the lanes from ``m+2``, as for an alarm sampled at ``m-1``. A read returns the mask held in the cycle that ends at the
 edge that samples the read's data word, with bits 15:4 at 0. Reset clears the mask with every other register, so an alarm line
-that is still high after reset sets its ``ALARM`` bit and pauses the engine again until the mask is written. Address 0x0E stays
+that is still high after reset sets its ``ALARM`` bit again and pauses the engine once ``ADAPT_ENABLE`` is set, until the mask
+is written. Address 0x0E stays
 unused and reads 0. ``STATUS.INDEX`` is the coefficient under test, numbered as in `Coefficient order`_. ``STATUS.ROUNDS`` counts
 completed rounds modulo 256. ``STATUS.MAP_COPY`` is the image-map copy that the update engine uses. It resets to 0, and a
 classification writes copy ``1 - MAP_COPY`` and then toggles it, so the first classification after reset writes copy 1.
 ``PAIR_ACTIVE`` is 1 while a pair runs and 0 during classification and while paused. ``PAUSED`` is 1 while ``ADAPT_ENABLE`` is 1
-and an ``ALARM`` bit is set. ``INDEX`` is defined while ``PAIR_ACTIVE`` is 1.
+and an unmasked ``ALARM`` bit is set. ``INDEX`` is defined while ``PAIR_ACTIVE`` is 1.
 
 The coefficient registers hold the base values. While a pair runs, the coefficient under test reaches the lanes perturbed, but
 its register reads the base value. A coefficient change takes effect at the edge at which the lanes' applied value changes:
@@ -399,7 +400,8 @@ that samples it high. The reset window is stated in edges from these.
    * - ``dac_valid``, ``dac_data``, ``east_obs_valid``, ``east_pkt_valid``, ``east_frame`` forced to 0
      - loaded at edges ``A+1`` to ``R+2``, so 0 in cycles ``A+2`` to ``R+3``
    * - first input accepted
-     - sampled at edge ``R+3``
+     - sampled at edge ``R+3``, ``dac_alarm`` at ``R+2`` (its sample register has no reset, so a bit sampled high at ``R+2``
+       sets its ``ALARM`` bit at ``R+3``)
    * - first output that can be non-zero
      - cycle ``R+4``
 
@@ -443,10 +445,10 @@ Requests that meet
      - the bit stays set
    * - ``ALARM_MASK`` write taking effect at edge ``m`` and an alarm sampled at ``m-1`` on a bit that it masks
      - the ``ALARM`` bit is set at ``m`` and reads 1; the engine never sees it, so ``PAUSED`` stays 0 and nothing is abandoned
-   * - the same, with the alarm sampled at ``m-2`` or earlier
-     - the engine sees the bit from ``m-1`` to ``m``: ``PAUSED`` is 1 from ``m`` to ``m+1``, a running pair or classification
-       window is abandoned (base value from ``m+1``) unless its update edge came before ``m+1``, and it runs again from its start
-       once every unmasked bit is clear, from ``m+1`` on if no other unmasked bit is set
+   * - the same, with the alarm sampled at ``e``, ``m-2`` or earlier
+     - the engine sees the bit from ``e+1`` to ``m``: ``PAUSED`` is 1 from ``e+2`` to ``m+1``, a running pair or classification
+       window is abandoned (base value from ``e+3``) unless its update edge came before ``e+3``, and it runs again from its
+       start once every unmasked bit is clear, as after a clearing write at ``m`` if no other unmasked bit is set
    * - ``ALARM_MASK`` write that unmasks a set bit at ``m``, and an alarm sampled at ``m-1`` on another, unmasked bit
      - both act together as an alarm sampled at ``m-1``
    * - ``ALARM_MASK`` write and a clearing write to ``ALARM``
@@ -466,11 +468,11 @@ Requests that meet
    * - ``ALARM_MASK`` write while paused that leaves a set bit unmasked
      - the engine stays paused
    * - reset while a mask bit is set
-     - the mask returns to 0 with the reset tree (edges ``A+3`` to ``R+2``), the ``ALARM`` bits clear, and an alarm sampled high
-       after reset pauses the engine
+     - the mask returns to 0 with the reset tree (edges ``A+3`` to ``R+2``) and the ``ALARM`` bits clear. An alarm line still
+       high sets its bit again, and the engine pauses once ``ADAPT_ENABLE`` is set again
    * - alarm while a pair or a classification window runs
      - abandoned with the perturbation removed, unless the pair's update edge comes first (see the specification's chapter on
-       adaptation); resumed from its start once every ``ALARM`` bit is clear
+       adaptation); resumed from its start once every unmasked ``ALARM`` bit is clear
    * - alarm while the classifier writes the map or during the mean correction
      - the writing or the correction finishes, and the engine then pauses
    * - ``ADAPT_ENABLE`` cleared in mid-pair

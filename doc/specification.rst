@@ -348,7 +348,7 @@ Adaptation
 Rounds
 ~~~~~~
 
-While ``ADAPT_ENABLE`` is 1 and no ``ALARM`` bit is set, the update engine runs rounds. A round starts with a classification window
+While ``ADAPT_ENABLE`` is 1 and no unmasked ``ALARM`` bit is set, the update engine runs rounds. A round starts with a classification window
 with no perturbation. When it completes, the classifier reads the completed bank once (128 words) and writes the classes of every
 bin into the idle copy of the image map (entries ``128c + m`` of copy ``c``). Inside the observation window a bin ``b`` can only
 have the image partner ``(-2 CENTRE - b) mod 256``, because the images of ``q`` that differ from ``q`` are congruent to ``-q``
@@ -709,12 +709,15 @@ its own sign-off configuration. The procedure is:
    spare of that master nearest to the cells that the gate's nets already connect, and rewires its pins from the tie net to the
    new nets. Base nets are found by name (ports and module-level nets such as ``alarm_any``) or as the QN net of a register found
    by its RTL name. Where a base net gets a new driver, its old driver moves to a new net or is left open. No base cell is added,
-   moved, resized or removed, and the script stops if one is.
+   moved, resized or removed, and the script stops if one is. The registers take their spares first, then the gates of the path with the least
+   slack (for ``ALARM_MASK`` the read-back path into the packet port's output register), then the rest, so that the spares
+   nearest a tight path are not used up by gates that have room.
 4. Route the nets that the edits touched, with every other wire and the clock nets kept as routed. A pin that loses its access
    points stops the router (DRT-1231) on a net that was not touched, and that net's wires are then destroyed and routed again.
    If the router still leaves DRC violations, every signal net is routed again, the clock nets still kept.
 5. Time the result at SS and FF from the ECO's own extraction. A setup or hold miss on a new path is mended with spare cells
-   only: a spare ``BUFx2`` or ``HB4xp67`` is added to the gate list on the failing net, and the stage runs again.
+   only: a gate moves to a nearer spare by its place in the gate list, or a spare ``BUFx2`` or ``HB4xp67`` is added to the
+   gate list on the failing net, and the stage runs again.
 6. Write the final database, netlist, SPEF and GDS as the base's final stage does, and sign off with the ECO's configuration,
    whose ``[frozen]`` table holds the base layers, ports, pins, pin order and outline against the base's routed database, and
    whose goals hold the cells added, removed, resized and moved at 0 and bound the nets routed again.

@@ -261,51 +261,56 @@ if {[lindex $best 1] == 1} {
     place_gate INVx1 reset_n {A reset}
 }
 
-# address decode, 0x0F
-place_gate NOR2x1 address_high_a {A address_7 B address_6}
-place_gate NOR2x1 address_high_b {A address_5 B address_4}
-place_gate NAND2x1 address_low_a {A address_3 B address_2}
-place_gate NAND2x1 address_low_b {A address_1 B address_0}
-place_gate NAND2x1 address_high_n {A address_high_a B address_high_b}
-place_gate NOR2x1 address_low {A address_low_a B address_low_b}
-place_gate INVx1 address_low_n {A address_low}
-place_gate NOR2x1 mask_select {A address_high_n B address_low_n}
-place_gate INVx1 mask_select_n {A mask_select}
-
-# write strobe, config_write[15]
-place_gate NAND2x1 write_n {A write_request B reset_n}
-place_gate NOR2x1 strobe_next {A write_n B mask_select_n}
+# registers first, on the spares nearest the patch
 place_gate SDFHx1 strobe_n {D strobe_next}
-place_gate INVx1 strobe {A strobe_n}
-
-# mask registers
-# OAI22 gives (load & data) | (hold & mask), with load and hold both low in reset.
-place_gate NAND2x1 load_n {A strobe B reset_n}
-place_gate NAND2x1 hold_n {A strobe_n B reset_n}
 for {set bit 0} {$bit < 4} {incr bit} {
     place_gate SDFHx1 mask_n_$bit [list D mask_next_$bit]
-    place_gate OAI22x1 mask_next_$bit [list A1 load_n A2 write_data_n_$bit B1 hold_n B2 mask_n_$bit]
-    place_gate INVx1 mask_$bit [list A mask_n_$bit]
+}
+
+# The read-back path ends at the packet port's output register with the least slack, so its
+# gates take the spares nearest their nets ahead of the rest.
+for {set bit 0} {$bit < 4} {incr bit} {
+    dict set nets read_data_$bit [find_net "read_data\[$bit\]"]
+    split_driver read_data_$bit read_data_mux_$bit
+    place_gate INVx1 read_data_mux_n_$bit [list A read_data_mux_$bit]
+    place_gate NAND2x1 read_data_$bit [list A read_mask_n_$bit B read_data_mux_n_$bit]
+    place_gate NAND2x1 read_mask_n_$bit [list A mask_select B mask_$bit]
 }
 
 # masked alarm
 dict set nets alarm_any [find_net alarm_any]
 split_driver alarm_any ""
-for {set bit 0} {$bit < 4} {incr bit} {
-    place_gate NOR2x1 alarm_$bit [list A sticky_n_$bit B mask_$bit]
-}
+place_gate NAND2x1 alarm_any {A alarm_none_a B alarm_none_b}
 place_gate NOR2x1 alarm_none_a {A alarm_0 B alarm_1}
 place_gate NOR2x1 alarm_none_b {A alarm_2 B alarm_3}
-place_gate NAND2x1 alarm_any {A alarm_none_a B alarm_none_b}
-
-# read-back, ORed into bits 3:0 of the read mux, which gives 0 at 0x0F
 for {set bit 0} {$bit < 4} {incr bit} {
-    dict set nets read_data_$bit [find_net "read_data\[$bit\]"]
-    split_driver read_data_$bit read_data_mux_$bit
-    place_gate NAND2x1 read_mask_n_$bit [list A mask_select B mask_$bit]
-    place_gate INVx1 read_data_mux_n_$bit [list A read_data_mux_$bit]
-    place_gate NAND2x1 read_data_$bit [list A read_mask_n_$bit B read_data_mux_n_$bit]
+    place_gate NOR2x1 alarm_$bit [list A sticky_n_$bit B mask_$bit]
+    place_gate INVx1 mask_$bit [list A mask_n_$bit]
 }
+
+# address decode, 0x0F
+place_gate NOR2x1 mask_select {A address_high_n B address_low_n}
+place_gate INVx1 mask_select_n {A mask_select}
+place_gate NAND2x1 address_high_n {A address_high_a B address_high_b}
+place_gate INVx1 address_low_n {A address_low}
+place_gate NOR2x1 address_low {A address_low_a B address_low_b}
+place_gate NOR2x1 address_high_a {A address_7 B address_6}
+place_gate NOR2x1 address_high_b {A address_5 B address_4}
+place_gate NAND2x1 address_low_a {A address_3 B address_2}
+place_gate NAND2x1 address_low_b {A address_1 B address_0}
+
+# write strobe, config_write[15]
+place_gate NOR2x1 strobe_next {A write_n B mask_select_n}
+place_gate NAND2x1 write_n {A write_request B reset_n}
+place_gate INVx1 strobe {A strobe_n}
+
+# mask registers
+# OAI22 gives (load & data) | (hold & mask), with load and hold both low in reset.
+for {set bit 0} {$bit < 4} {incr bit} {
+    place_gate OAI22x1 mask_next_$bit [list A1 load_n A2 write_data_n_$bit B1 hold_n B2 mask_n_$bit]
+}
+place_gate NAND2x1 load_n {A strobe B reset_n}
+place_gate NAND2x1 hold_n {A strobe_n B reset_n}
 
 # spares used and left, by master
 set counts [dict create]
