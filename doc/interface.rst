@@ -331,8 +331,10 @@ unmasked bits, so ``PAUSED`` changes at ``m+1``, and a pair or classification wi
 value on the lanes from ``m+2``, as for an alarm sampled at ``m-1``. A read returns the mask held in the cycle that ends at the
 edge that samples the read's data word, with bits 15:4 at 0. Reset clears the mask with every other register, so an alarm line
 that is still high after reset sets its ``ALARM`` bit again and pauses the engine once ``ADAPT_ENABLE`` is set, until the mask
-is written. Address 0x0E stays
-unused and reads 0. ``STATUS.INDEX`` is the coefficient under test, numbered as in `Coefficient order`_. ``STATUS.ROUNDS`` counts
+is written. Address 0x0E stays unused and reads 0. ``IDENT`` reads the same with and without the mask, so a write and
+read-back of ``ALARM_MASK`` tells release 1.3 from release 1.2.
+
+``STATUS.INDEX`` is the coefficient under test, numbered as in `Coefficient order`_. ``STATUS.ROUNDS`` counts
 completed rounds modulo 256. ``STATUS.MAP_COPY`` is the image-map copy that the update engine uses. It resets to 0, and a
 classification writes copy ``1 - MAP_COPY`` and then toggles it, so the first classification after reset writes copy 1.
 ``PAIR_ACTIVE`` is 1 while a pair runs and 0 during classification and while paused. ``PAUSED`` is 1 while ``ADAPT_ENABLE`` is 1
@@ -443,28 +445,39 @@ Requests that meet
      - takes effect at the next restart, that is the next coefficient change or the next window that the engine starts
    * - alarm and clearing write on one ``ALARM`` bit
      - the bit stays set
-   * - ``ALARM_MASK`` write taking effect at edge ``m`` and an alarm sampled at ``m-1`` on a bit that it masks
+   * - ``ALARM_MASK`` write taking effect at edge ``m`` and an alarm sampled at ``m-1`` or later on a bit that it masks
      - the ``ALARM`` bit is set at ``m`` and reads 1; the engine never sees it, so ``PAUSED`` stays 0 and nothing is abandoned
-   * - the same, with the alarm sampled at ``e``, ``m-2`` or earlier
-     - the engine sees the bit from ``e+1`` to ``m``: ``PAUSED`` is 1 from ``e+2`` to ``m+1``, a running pair or classification
-       window is abandoned (base value from ``e+3``) unless its update edge came before ``e+3``, and it runs again from its
-       start once every unmasked bit is clear, as after a clearing write at ``m`` if no other unmasked bit is set
+   * - the same, with the alarm sampled at an edge ``a`` of ``m-2`` or earlier
+     - the engine sees the bit from ``a+1`` to ``m``: ``PAUSED`` is 1 from ``a+2`` to ``m+1``, a running pair or classification
+       window is abandoned (base value from ``a+3``) unless its update edge came before ``a+3``, and it runs again from its
+       start once every unmasked bit is clear, as after a clearing write at ``m`` if no other unmasked bit is set. With the
+       alarm sampled at ``m-2``, the edge that samples the mask write's data word, ``PAUSED`` is 1 for one cycle
    * - ``ALARM_MASK`` write that unmasks a set bit at ``m``, and an alarm sampled at ``m-1`` on another, unmasked bit
      - both act together as an alarm sampled at ``m-1``
    * - ``ALARM_MASK`` write and a clearing write to ``ALARM``
-     - two writes are at least two cycles apart; each acts at its own edge ``e+2``, and the engine follows the unmasked bits
-       after each edge. Masking a set bit first and clearing it later resumes the engine at the mask edge; clearing it first
-       and masking later resumes it at the clearing edge
+     - two writes take effect at least two edges apart, each at its own ``e+2``, so the closest cases have the clearing write
+       at ``c`` and the mask write at ``c-2`` or ``c+2``. An alarm sampled at ``c-1`` keeps the bit set through the clear.
+       Masked at ``c-2``, the bit stops pausing at once and ``PAUSED`` clears at ``c-1``. Cleared at ``c`` and masked at
+       ``c+2``, ``PAUSED`` clears at ``c+1``, or at ``c+3`` if the bit stayed set. Unmasked at ``c-2`` and cleared at ``c``,
+       the bit acts as an alarm sampled at ``c-3`` and ``PAUSED`` is 1 from ``c-1`` to ``c+1``, or until the bit is masked or
+       cleared again if it stayed set. Cleared at ``c`` and unmasked at ``c+2``, the bit pauses nothing unless it stayed set,
+       and then ``PAUSED`` is set at ``c+3``
    * - ``ALARM_MASK`` write that unmasks a set bit at ``m`` during a pair
      - as an alarm sampled at ``m-1``: the pair keeps its update if its update edge ``u`` comes before ``m+2``, and the next
        pair waits; otherwise the pair is abandoned, the base value on the lanes from ``m+2``
    * - ``ALARM_MASK`` write that unmasks a set bit at ``m`` during a classification window, or while the classifier writes the
        map or the mean correction runs
-     - the window is abandoned as for an alarm sampled at ``m-1``; the writing of the map or the correction finishes, and the
-       engine then pauses
+     - the window is abandoned as for an alarm sampled at ``m-1``. The writing of the map or the correction finishes, and
+       ``PAUSED`` is set at ``m+1`` all the same. The engine pauses at ``d+1`` in place of the first pair when ``m`` is
+       ``d`` or earlier, where ``d`` is the edge at which ``MAP_COPY`` toggles, and a later ``m`` abandons the first pair
+       at ``m+1``. After the mean correction it pauses in place of the restart at ``u+18``, ``u`` being the twelfth
+       pair's update edge, when ``m`` is ``u+17`` or earlier
    * - ``ALARM_MASK`` write that masks every set bit at ``m`` while paused
-     - ``PAUSED`` clears at ``m+1``, and the abandoned pair or classification window runs again from its start, as after a
-       clearing write at ``m``
+     - as after a clearing write at ``m``: ``PAUSED`` clears and the engine leaves the pause at ``m+1``, the window that it
+       starts restarts at ``m+3``, and for a pair ``PAIR_ACTIVE`` is set at ``m+2`` and the perturbation applied at
+       ``m+4``. An abandoned pair or classification window runs again from its start. A pause that abandoned nothing goes
+       on with the pair after a kept update, with the first pair after the map was written, and with a classification
+       window after the mean correction or after ``ADAPT_ENABLE`` was set
    * - ``ALARM_MASK`` write while paused that leaves a set bit unmasked
      - the engine stays paused
    * - reset while a mask bit is set

@@ -35,6 +35,9 @@ set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
@@ -263,11 +266,23 @@ foreach inst $cells {
     }
 }
 # The clock branch of a register: its gate, or the free group that the stitching gave it.
+# Once the tree is built, the gate is found back through its buffers.
 proc clock_branch {inst} {
-    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
-            return [[$iterm getInst] getName]
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
         }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return [$driver getName]
+        }
+        if {![regexp {^(BUF|INV|CKINV|CLKBUF|HB)} $master]} break
+        set net [[$driver findITerm A] getNet]
     }
     set group [odb::dbIntProperty_find $inst tic_free_group]
     if {$group eq "NULL"} {
@@ -373,6 +388,7 @@ if {![file exists $pool_file]} {
 if {[info exists ::env(TIC_CHECK_FAULT)] && $::env(TIC_CHECK_FAULT) eq "spare"} {
     set moved [$block findInst [lindex $pool 0 0]]
     lassign [$moved getLocation] x y
+    $moved setPlacementStatus PLACED
     $moved setLocation [expr {$x + 54}] $y
     foreach line $pool {
         if {[string match NAND2x1* [lindex $line 1]]} {
@@ -440,7 +456,8 @@ dict for {name points} $clusters {
 set reach [dict create]
 foreach inst $cells {
     set name [$inst getName]
-    if {[string match spare_* $name] || ![string match */* $name]} continue
+    set unit [lindex [split $name /] 0]
+    if {[string match spare_* $name] || ![regexp {^u_[a-z_]+$} $unit]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -448,7 +465,7 @@ foreach inst $cells {
     foreach centre $centres {
         set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
     }
-    dict lappend reach [lindex [split $name /] 0] $nearest
+    dict lappend reach $unit $nearest
 }
 dict for {unit distances} $reach {
     set distances [lsort -real $distances]
