@@ -162,7 +162,8 @@ Cells, area and power of release 1.0 by unit, and what can be recovered, are in 
 those of release 1.1 in ``breakdown-1.1.rst``. ``release-1.1.rst`` compares the two releases; ``worst-paths-1.0.rst`` and
 ``worst-paths-1.1.rst`` hold their worst paths. ``tap-count-1.2.rst`` is the count record that sets ``TAPS`` for release 1.2. ``routed.png`` now shows release 1.2 (commit ``2340ae6``), ``routed-1.1.png`` release 1.1 (commit
 ``140d8c0``) and ``routed-1.0.png`` release 1.0. ``release-1.2.rst``, ``breakdown-1.2.rst`` and ``worst-paths-1.2.rst`` hold the
-record of release 1.2.
+record of release 1.2. ``release-1.3.rst`` holds the base of release 1.3 with its spare pool and the routing attempts of its
+metal-only ECO.
 
 .. _first-placement.rst: first-placement.rst
 .. _clock-tree.rst: clock-tree.rst

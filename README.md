@@ -9,6 +9,18 @@ table in [doc/design_review.rst](doc/design_review.rst) and the notes for chip i
 
 ![Routed layout of tic, release 1.2, commit 2340ae6](runs/routed.png)
 
+## Release 1.3 (in progress, not signed off)
+
+Release 1.3 puts a pool of 736 LVT spare cells (46 clusters, 92 of them scan flip-flops in the chains) into the base layers
+and adds register `ALARM_MASK` (0x0F) as a metal-only ECO on those spares (specification, sections Spare cells and Metal-only
+changes; interface, Registers). The base is the RTL of `2340ae6` with the flow of `feb21f0`: `signoff run signoff/tic.toml
+--record` gives `SIGNOFF PASS` (29 checks) with setup +56.9 ps at SS, hold +5.9 ps at FF, insertion 268.1 ps (estimate), skew
+42.6 ps, and every project check passes (`runs/release-1.3.rst`). The ECO's patches pass the bench, its planted faults and its
+mutant and coverage bars, and its gate list is proved equal to the patched RTL, but its routing left 80 DRC violations after
+the fallback reroute of every signal net, so the ECO revision is not signed off (`signoff/pending`). The views under `views/`
+are still those of release 1.2, the base's are under `views/base/`, and release 1.2 stays the signed-off release.
+`make signoff` now builds both revisions and signs off both configurations; it has not yet been run from a clean checkout.
+
 ## Release 1.2
 
 Release 1.2 is the RTL frozen at `2340ae6` (`TAPS` = 9) built by the flow of that commit, with the views committed in
@@ -57,7 +69,10 @@ SRAM clock pin sets) are estimates.
 
 ## State
 
-Closed: the specification, the reference model, the RTL at full size with its 1.1 recovery and the 1.2 tap count, the testbench
+Release 1.3 is open: the ECO's routing (DRT-1231 remedy and DRC), its views, sign-off and hand-off, and `make signoff` from a
+clean checkout. Its items are listed in `runs/release-1.3.rst`.
+
+Closed for release 1.2: the specification, the reference model, the RTL at full size with its 1.1 recovery and the 1.2 tap count, the testbench
 with mutants answered,
 the constraints for `func` and `shift`, the flow to GDS with its post-route ECO, the whole sign-off, the project's scan shift,
 four-state reset, clock tree, cell share, hold class, floorplan, views and abutment checks, the breakdown by unit, and the
@@ -168,7 +183,9 @@ OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys, OpenROAD, V
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, vectors up to date, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with its checks, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-test, vectors up to date, `signoff run --only lock,design,bench,mutants,coverage`, the ECO configuration's lock, design and bench on the patched sources, the flow through placement with its checks, the floorplan, spare pool and scan check, and `signoff run --early` on the placed database |
+| `make eco_sources`, `make eco_synth`, `make eco_alarm_mask` | the patched copies under `build/eco/alarm_mask`, their synthesis, and the metal-only ECO on the base's routed database with its final report and GDS |
+| `make route_diff`, `make route_diff_fault` | the nets that the ECO routed again against the base, failing on any clock net; the same on a moved clock wire, which must fail |
 | `make function` | the first four of those alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages, under `build/flow`, each rerun when its inputs' content changes; `final` writes the GDS |
 | `make timing TIMING_STAGE=3_place` or `4_cts` | worst paths at SS, the transmit path's worst endpoint and the cell count by unit of that stage's database |
@@ -184,5 +201,7 @@ OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys, OpenROAD, V
 | `make handoff` | the hand-off set under `build/handoff`: GDS, abstract, views, netlist, SPEF, SDCs, pin order and checksums |
 | `python3 model/gen_cases.py` | writes the test vectors under `tests/cases/` |
 | `tests/run_taps.sh` | the transmit path at every accepted TAPS (5, 7, 9, 11 and 13) |
+
+The checks below the flow take `REVISION=base` (default) or `REVISION=alarm_mask`.
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
