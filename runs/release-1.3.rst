@@ -70,10 +70,11 @@ The ECO used 46 spares (5 SDFHx1, 15 NAND2x1, 11 NOR2x1, 11 INVx1, 4 OAI22x1) an
 
 - Touched nets only: ``[ERROR DRT-1231] Pin u_registers/centre_field\[8\]$_SDFFE_PP1P_/SI does not have access point``, on a
   net that the ECO did not touch. The remedy did not run, because ``eco_route.tcl`` looks for the message text in the error,
-  which carries only the ID, and for another wording. This is a fault of the script, still open.
+  which carries only the ID, and for another wording. ``eco_route.tcl`` now reads the pins from the stage's log (the pattern
+  matches the line above) and stops on any DRC violation, but the ECO has not been run again with it.
 - Every signal net (49,831) routed again with the clock nets kept: ``80 DRC violations``. The stage does not stop on DRC, so
   it went on to the final report and GDS.
 
 The ECO revision is therefore not signed off, and neither its views, its ``signoff run``, ``make route_diff`` nor its project
-checks were run. Release 1.2 stays the signed-off release. Next: read the DRT-1231 pins from the router's log, route only the
-touched nets and those, stop the stage on any DRC violation, and bound ``nets_rerouted`` by that attempt (DR-43).
+checks were run. Release 1.2 stays the signed-off release. Next: run the ECO again with the corrected remedy and bound
+``nets_rerouted`` by that attempt (DR-43).

@@ -32,14 +32,24 @@ for {set round 1} {1} {incr round} {
         break
     }
     puts "eco: routing of the touched nets stopped in round $round: $message"
-    if {$round >= 3 || ![regexp {No access point for (\S+)/(\S+)} $message -> inst_name pin_name]} {
+    # The error carries only its ID, so the pins come from the router's lines in this stage's log.
+    set log [open $::env(LOG_DIR)/7_eco.log]
+    set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} [read $log]]
+    close $log
+    if {$round >= 3 || [llength $pins] == 0} {
         set attempt failed
         break
     }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "eco: routing [$net getName] again, whose pin $inst_name/$pin_name lost its access"
     global_route -start_incremental
-    destroy_wire $net
+    foreach {line inst_name pin_name} $pins {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        puts "eco: routing [$net getName] again, whose pin $inst_name/$pin_name lost its access"
+        destroy_wire $net
+    }
     global_route -end_incremental
     incr rerouted
 }
@@ -71,6 +81,9 @@ if {$attempt eq "failed"} {
 }
 if {![design_is_routed]} {
     utl::error FLW 991 "the ECO left unrouted nets"
+}
+if {$violations > 0} {
+    utl::error FLW 992 "the ECO's routing left $violations DRC violations"
 }
 puts "eco: routed by the $attempt attempt"
 
