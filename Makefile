@@ -38,7 +38,7 @@ CTS_INPUTS = flow/cts.mk flow/clock_common.tcl flow/clock_trunk.tcl flow/post_ct
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl
 
-.PHONY: revision_signoff synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree insertion_figures check_cells hold_classes breakdown worst_paths views compare_views compare_views_fault commit_views abutment handoff function picture routed_picture early check_floorplan check_floorplan_fault timing clean_flow FORCE
+.PHONY: revision_signoff synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree insertion_figures check_cells hold_classes breakdown worst_paths views compare_views compare_views_fault commit_views abutment handoff function picture routed_picture spares_picture early check_floorplan check_floorplan_fault timing clean_flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -346,6 +346,7 @@ revision_signoff: $(REVISION_DONE)
 	$(MAKE) hold_classes || status=1; \
 	$(MAKE) check_floorplan PLACED_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) abutment || status=1; \
+	$(if $(filter-out base,$(REVISION)),$(MAKE) route_diff || status=1;) \
 	exit $$status
 
 # timing views at SS, TT and FF, one session a corner, side by side, and the abstract
@@ -394,14 +395,24 @@ abutment: views
 # hand-off set: files, constraints written by the timer, pin order and checksums. It fails on a
 # missing file or one older than the design, and runs no stage of the flow: run make views first.
 HANDOFF ?= $(CURDIR)/build/handoff
-handoff: $(foreach stage,synth floorplan place cts route eco,$(STAMPS)/$(stage).sum)
-	$(PYTHON) scripts/handoff.py --results $(RESULTS) --stamps $(STAMPS) --views $(VIEWS) --out $(HANDOFF) \
+handoff: $(foreach stage,synth floorplan place cts route eco,$(STAMPS)/$(stage).sum) $(if $(filter-out base,$(REVISION)),$(STAMPS)/eco_synth.sum $(STAMPS)/eco_$(REVISION).sum)
+	$(PYTHON) scripts/handoff.py --results $(RESULTS) --stamps $(STAMPS) --views $(VIEWS) --out $(HANDOFF) --revision $(REVISION) \
 		--work $(CURDIR)/build/handoff_work --flow-home $(FLOW_HOME) --threads 2
 
 # the routed layout as the flow's final report draws it, made small
 ROUTED_PICTURE ?= $(FLOW_WORK)/routed.png
 routed_picture: $(REVISION_DONE)
 	convert $(REPORTS)/final_routing.webp.png -resize 420x -colors 64 $(ROUTED_PICTURE)
+
+# the routed layout with the spare clusters framed in red and the spares that the ECO used in blue
+SPARES_PICTURE ?= $(FLOW_WORK)/routed_spares_$(REVISION).png
+spares_picture: $(REVISION_DONE)
+	$(PYTHON) scripts/spare_marks.py $(BASE_RESULTS)/spares.txt --out $(FLOW_WORK)/spare_marks_$(REVISION).txt \
+		$(if $(filter-out base,$(REVISION)),--eco-log $(FLOW_WORK)/logs/asap7/tic/$(REVISION)/7_eco.log)
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(RESULTS)/6_final.def \
+		-rd lefs=$(subst $(space),$(comma),$(strip $(PICTURE_LEFS))) -rd png=$(FLOW_WORK)/spares_full.png \
+		-rd marks=$(FLOW_WORK)/spare_marks_$(REVISION).txt
+	convert $(FLOW_WORK)/spares_full.png -resize 420x -colors 64 $(SPARES_PICTURE)
 
 clean_flow:
 	rm -rf $(FLOW_WORK)

@@ -712,9 +712,16 @@ its own sign-off configuration. The procedure is:
    moved, resized or removed, and the script stops if one is. The registers take their spares first, then the gates of the path with the least
    slack (for ``ALARM_MASK`` the read-back path into the packet port's output register), then the rest, so that the spares
    nearest a tight path are not used up by gates that have room.
-4. Route the nets that the edits touched, with every other wire and the clock nets kept as routed. A pin that loses its access
-   points stops the router (DRT-1231) on a net that was not touched, and that net's wires are then destroyed and routed again.
-   If the router still leaves DRC violations, every signal net is routed again, the clock nets still kept.
+4. Route the nets that the edits touched, with every other wire and the clock nets kept as routed. The detailed router given
+   a routed database reroutes neighbours too, so the stage writes the patched layout as DEF and routes in a scratch session
+   that holds every other routed net, clock nets included, as special wires: the router sees them as fixed shapes and routes
+   only the touched nets (``scripts/eco_held_route.tcl``), on M2 to M5 for ``ALARM_MASK``, so that the masks of M6 to M9 and
+   V5 to V8 stay those of the base and its sign-off holds them so. The touched nets' wiring is then written into the stage's
+   database shape for shape (``scripts/eco_splice_wiring.tcl``), and every other wire and via stays as in the base. If that
+   scratch route leaves DRC violations or stops, the touched nets are routed in the database itself: a pin that loses its
+   access points stops the router (DRT-1231) on a net that was not touched, and that net's wires are then destroyed and
+   routed again. If the router still leaves DRC violations, every signal net is routed again, the clock nets still kept. The
+   stage stops on any DRC violation that the last attempt leaves, and its log names the attempt that routed.
 5. Time the result at SS and FF from the ECO's own extraction. A setup or hold miss on a new path is mended with spare cells
    only: a gate moves to a nearer spare by its place in the gate list, or a spare ``BUFx2`` or ``HB4xp67`` is added to the
    gate list on the failing net, and the stage runs again.

@@ -18,6 +18,8 @@ STAGES = ["synth", "floorplan", "global_place", "place", "cts", "grt", "route", 
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
 DESIGN_PATHS = ["rtl", "flow"]
+# the stages of a metal-only revision after the base's, set by --revision
+ECO_STAGES = []
 SESSION_SECONDS = 3600
 
 
@@ -75,7 +77,7 @@ def check_inputs(args, files):
     for label, path in files.items():
         if not path.is_file():
             problems.append(f"{label}: missing at {path}")
-    for stage in STAGES:
+    for stage in STAGES + ECO_STAGES:
         if not (args.stamps / f"{stage}.done").is_file():
             problems.append(f"stage {stage}: not completed, no {args.stamps / f'{stage}.done'}")
     return problems
@@ -99,6 +101,21 @@ def check_dates(args, files):
     eco = args.stamps / "eco.done"
     if not newer_or_same(database, eco):
         problems.append(f"database: {database.name} ({stamp(database)}) is older than the ECO stage ({stamp(eco)})")
+
+    # A metal-only ECO starts from the base's final database and the patched RTL's synthesis, and
+    # writes its database within its own stage, before the stage's stamp.
+    for stage in ECO_STAGES:
+        done = args.stamps / f"{stage}.done"
+        inputs = args.stamps / f"{stage}.sum"
+        if inputs.is_file() and not newer_or_same(done, inputs):
+            problems.append(f"stage {stage}: its inputs changed ({stamp(inputs)}) after it last ran ({stamp(done)})")
+    if ECO_STAGES:
+        for stage in ["final"] + ECO_STAGES[:-1]:
+            if not newer_or_same(database, args.stamps / f"{stage}.done"):
+                problems.append(f"database: {database.name} ({stamp(database)}) is older than stage {stage} "
+                                f"({stamp(args.stamps / f'{stage}.done')})")
+        if not newer_or_same(args.stamps / f"{ECO_STAGES[-1]}.done", database):
+            problems.append(f"stage {ECO_STAGES[-1]}: completed before {database.name} was written")
 
     # products of the database
     for label, path in files.items():
@@ -263,7 +280,14 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build/handoff_work", help="logs of the timer sessions")
     parser.add_argument("--flow-home", type=Path, default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")))
     parser.add_argument("--threads", type=int, default=2, help="sessions at once, one thread each")
+    parser.add_argument("--revision", default="base",
+                        help="base, or the name of a metal-only ECO on it (its stages eco_synth and eco_NAME)")
     args = parser.parse_args()
+    if args.revision != "base":
+        if not re.fullmatch(r"[a-z0-9_]+", args.revision):
+            parser.error(f"--revision {args.revision}: not a revision name")
+        ECO_STAGES.extend(["eco_synth", f"eco_{args.revision}"])
+        DESIGN_PATHS.append(f"eco/{args.revision}")
     args.work = args.work.resolve()
     args.out = args.out.resolve()
 
@@ -332,6 +356,9 @@ def main():
                      f"collected at checkout {head}, with no uncommitted change under them\n")
         stream.write(f"database {files['database']} ({stamp(files['database'])}), "
                      f"final stage completed {stamp(args.stamps / 'final.done')}\n")
+        if ECO_STAGES:
+            stream.write(f"revision {args.revision}: a metal-only ECO on the base's final database, stage "
+                         f"{ECO_STAGES[-1]} completed {stamp(args.stamps / (ECO_STAGES[-1] + '.done'))}\n")
         stream.write("every stage ran after its inputs last changed, and every file below is no older than the database\n")
         stream.write("constraints: flow/tic_MODE.sdc read by the timer on the database with its parasitics at SS, "
                      "then written by write_sdc\n\n")

@@ -41,6 +41,26 @@ def read_nets(path):
     return nets
 
 
+def pieces(routing):
+    """The wiring of a net as a multiset of its paths, each written as the DEF gives it."""
+    counts = {}
+    for piece in re.split(r"\bNEW\b", routing.rstrip(" ;")):
+        piece = piece.strip()
+        if piece:
+            counts[piece] = counts.get(piece, 0) + 1
+    return counts
+
+
+def piece_layers(piece):
+    """The mask layers that one path draws on: its metal, and for a via VIAab its cut and both metals."""
+    words = piece.split()
+    layers = {words[0].replace("TAPER", "").strip()} if words else set()
+    for via in re.findall(r"\bVIA(\d)(\d)\b", piece):
+        low, high = sorted(int(number) for number in via)
+        layers |= {f"M{low}", f"V{low}", f"M{high}"}
+    return layers
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before", type=Path)
@@ -58,7 +78,13 @@ def main():
         return 1
 
     changed = {}
+    layers = set()
     for name in sorted(set(before) | set(after)):
+        old = pieces(before[name][1]) if name in before else {}
+        new = pieces(after[name][1]) if name in after else {}
+        for piece in set(old) | set(new):
+            if old.get(piece, 0) != new.get(piece, 0):
+                layers |= piece_layers(piece)
         use = (after.get(name) or before.get(name))[0]
         if name not in before:
             kind = "new"
@@ -77,6 +103,8 @@ def main():
         for _, kind in changed[use]:
             kinds[kind] = kinds.get(kind, 0) + 1
         print(f"  {use}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    order = sorted(layers, key=lambda layer: (int(layer[1:]) if layer[1:].isdigit() else 99, layer[0] == "V"))
+    print("layers whose signal wires or vias changed: " + (" ".join(order) if order else "none"))
     if args.out:
         args.out.parent.mkdir(parents=True, exist_ok=True)
         with open(args.out, "w") as stream:

@@ -41,6 +41,9 @@ reason = "scan flip-flops and chains are added by the flow after synthesis"
 [frozen]
 start = "build/flow/results/asap7/tic/base/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+# The ECO routes its nets on M2 to M5 (eco/alarm_mask/eco_route.tcl), so the masks above stay
+# those of the base.
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 
 # a metal-only change: no cell added, removed, resized or moved
 [[goal]]
@@ -58,6 +61,13 @@ max = 0.0
 [[goal]]
 figure = "cells_moved"
 max = 0.0
+
+# The routing attempt that the ECO stage takes first routes only the nets that the edits
+# touched (78, eco/alarm_mask/eco.tcl) and holds every other wire, the clock nets' among them,
+# shape for shape (specification, section Metal-only changes, step 4).
+[[goal]]
+figure = "nets_rerouted"
+max = 78.0
 
 [[rebuilt]]
 committed = "views/tic_*.lib"

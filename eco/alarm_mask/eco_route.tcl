@@ -16,52 +16,118 @@ proc destroy_wire {net} {
     }
 }
 
-# first attempt: the touched nets alone
-# The clock nets and every other wire stay as routed. A pin that loses its access points
-# stops the router (DRT-1231) on a net that was not touched, so that net's wires go too and
-# the route runs again.
+source $::env(TIC_ROOT)/scripts/eco_splice_wiring.tcl
+
+# first attempt: the touched nets alone, every other wire held
+# A scratch session reads the patched layout as DEF, holds every other routed net (the clock
+# nets among them) as special wires, and routes the touched nets around them
+# (scripts/eco_held_route.tcl); their wiring is then written into this database. Other nets'
+# wires and vias stay as in the base, shape for shape.
 dict for {name flag} $touched {
     destroy_wire [$block findNet $name]
 }
-global_route -end_incremental
-set attempt touched
-set rerouted [dict size $touched]
-set report $::env(REPORTS_DIR)/7_eco_drc_touched.rpt
-for {set round 1} {1} {incr round} {
-    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
-        break
-    }
-    puts "eco: routing of the touched nets stopped in round $round: $message"
-    # The error carries only its ID, so the pins come from the router's lines in this stage's log.
-    set log [open $::env(LOG_DIR)/7_eco.log]
-    set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} [read $log]]
-    close $log
-    if {$round >= 3 || [llength $pins] == 0} {
-        set attempt failed
-        break
-    }
-    global_route -start_incremental
-    foreach {line inst_name pin_name} $pins {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        set net [[$inst findITerm $pin_name] getNet]
-        puts "eco: routing [$net getName] again, whose pin $inst_name/$pin_name lost its access"
-        destroy_wire $net
-    }
-    global_route -end_incremental
-    incr rerouted
+set patched $::env(RESULTS_DIR)/7_1_patched.def
+set touched_list $::env(RESULTS_DIR)/7_1_touched.txt
+write_def $patched
+set channel [open $touched_list w]
+dict for {name flag} $touched {
+    puts $channel [[$block findNet $name] getName]
 }
-if {$attempt eq "touched"} {
-    set violations [drc_count $report]
-    puts "eco: touched nets routed, $rerouted nets, $violations DRC violations"
-    if {$violations > 0 || ![design_is_routed]} {
+close $channel
+set lefs [list $::env(TECH_LEF)]
+set held_report $::env(REPORTS_DIR)/7_eco_drc_held.rpt
+set held_log $::env(LOG_DIR)/7_eco_held.log
+file delete -force $held_report $::env(RESULTS_DIR)/7_2_held.def
+set held_failed [catch {
+    exec python3 $::env(TIC_ROOT)/scripts/eco_held_shapes.py $patched --touched $touched_list --lef {*}$lefs \
+        --out $::env(RESULTS_DIR)/7_1_held_shapes.txt >@ stdout 2>@ stderr
+    set ::env(TIC_HELD_DEF) $patched
+    set ::env(TIC_HELD_SHAPES) $::env(RESULTS_DIR)/7_1_held_shapes.txt
+    set ::env(TIC_HELD_TOUCHED) $touched_list
+    set ::env(TIC_HELD_OUT) $::env(RESULTS_DIR)/7_2_held.def
+    set ::env(TIC_HELD_DRC) $held_report
+    # The touched nets are short but for the read-back path; M5 serves them, so that M6 to M9
+    # and V5 to V8 keep the base's masks.
+    set ::env(TIC_HELD_TOP_LAYER) M5
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+        $::env(TIC_ROOT)/scripts/eco_held_route.tcl > $held_log 2>@1
+    exec python3 $::env(TIC_ROOT)/scripts/eco_held_shapes.py $::env(RESULTS_DIR)/7_2_held.def --wiring \
+        --touched $touched_list --lef {*}$lefs --out $::env(RESULTS_DIR)/7_2_wiring.txt >@ stdout 2>@ stderr
+} message]
+if {$held_failed} {
+    puts "eco: the held attempt stopped: $message (log $held_log)"
+    set attempt failed
+} else {
+    set violations [drc_count $held_report]
+    puts "eco: touched nets routed around held wires, [dict size $touched] nets, $violations DRC violations"
+    if {$violations > 0} {
         set attempt failed
+    } else {
+        set spliced [splice_wiring $::env(RESULTS_DIR)/7_2_wiring.txt]
+        if {$spliced != [dict size $touched]} {
+            utl::error FLW 989 "$spliced of [dict size $touched] touched nets were written back"
+        }
+        set attempt held
+        set rerouted $spliced
     }
 }
 
-# second attempt: every signal net
+# second attempt: the touched nets routed in this database
+# The router may move other nets' wires here. A pin that loses its access points stops the
+# router (DRT-1231) on a net that was not touched, so that net's wires go too and the route
+# runs again.
+if {$attempt eq "failed"} {
+    global_route -end_incremental
+    set attempt touched
+    set extra [dict create]
+    set report $::env(REPORTS_DIR)/7_eco_drc_touched.rpt
+    for {set round 1} {1} {incr round} {
+        # The error carries only its ID, so the router's messages of each round go to a file of
+        # their own as well, and the pins come from there.
+        set route_log $::env(LOG_DIR)/7_eco_touched_$round.log
+        utl::teeFileBegin $route_log
+        set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+        utl::teeFileEnd
+        if {!$failed} {
+            break
+        }
+        puts "eco: routing of the touched nets stopped in round $round: $message"
+        set log [open $route_log]
+        set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} [read $log]]
+        close $log
+        if {$round >= 3 || [llength $pins] == 0} {
+            set attempt failed
+            break
+        }
+        global_route -start_incremental
+        foreach {line inst_name pin_name} $pins {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                utl::error FLW 993 "the router named pin $inst_name/$pin_name, whose instance is not in the database"
+            }
+            set net [[$inst findITerm $pin_name] getNet]
+            puts "eco: routing [$net getName] again, whose pin $inst_name/$pin_name lost its access"
+            destroy_wire $net
+            if {![dict exists $touched [$net getName]]} {
+                dict set extra [$net getName] 1
+            }
+        }
+        global_route -end_incremental
+    }
+    set rerouted [expr {[dict size $touched] + [dict size $extra]}]
+    if {$attempt eq "touched"} {
+        set violations [drc_count $report]
+        puts "eco: touched nets routed, $rerouted nets, $violations DRC violations"
+        if {$violations > 0 || ![design_is_routed]} {
+            set attempt failed
+        }
+    }
+}
+
+# third attempt: every signal net
 # The clock nets keep their wires, so the tree's insertion delay and skew stay as signed off.
 if {$attempt eq "failed"} {
     global_route -start_incremental
