@@ -296,8 +296,11 @@ setup at SS by 231.9 ps, and the all-LVT pool lowers the SLVT share.
        ECO stage without a fallback stops ``make``.
      - medium
      - The touched nets are routed with the clock nets kept, a net whose pin loses access is routed again, and every signal
-       net is routed again if DRC remains. Both attempts are recorded.
-     - the ECO's routing attempts in the run record of release 1.3
+       net is routed again if DRC remains. Both attempts are recorded. Routed in the database itself, the touched nets
+       stopped once on DRT-1231 and, in another run, left 451 violations after the router's first pass while it reworked
+       neighbours' wires; the full reroute left 80. The stage therefore routes first in a scratch session that holds every
+       other net as special wires (specification, section Metal-only changes, step 4): 78 nets, 0 DRC.
+     - the ECO's routing attempts in the run record of release 1.3; ``make route_diff`` (78 nets, no clock net changed)
    * - DR-39
      - The gate list takes the nearest free spare in its own order, so the decode and mask gates use up the NAND2 cells
        round ``tic_registers`` first. For ``read_data[2]`` the inverter lands at (63.9, 66.6) and the NAND2 at (27.8, 85.2),
@@ -340,9 +343,9 @@ setup at SS by 231.9 ps, and the all-LVT pool lowers the SLVT share.
        bounding the nets routed again then either fails the release or is set so high that it checks nothing, and
        ``tic_alarm_mask.toml`` has no such goal.
      - medium
-     - ``tic_alarm_mask.toml`` bounds ``nets_rerouted`` by the first attempt (the touched nets plus those routed again after
-       DRT-1231). A full reroute would then stay listed in ``signoff/pending`` with its figure, and the integration notes
-       would say that every metal and via mask changes.
+     - ``tic_alarm_mask.toml`` bounds ``nets_rerouted`` by the first attempt: the 78 touched nets, which the held-wire
+       route routes and nothing else. It routed them on M2 to M5, so the configuration also freezes M6 to M9 and V5 to V8.
+       A full reroute would have stayed listed in ``signoff/pending`` with its figure.
      - goals in the sign-off of ``tic_alarm_mask.toml``, the ECO's routing attempts in the run record of release 1.3
    * - DR-44
      - ``alarm_sample`` has no reset, so a pulse on ``dac_alarm[1]`` sampled at ``R+2`` sets ``ALARM`` bit 1 at ``R+3``,
