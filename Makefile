@@ -171,7 +171,7 @@ $(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.sum
 $(STAMPS)/eco_$(ECO).sum: FORCE
 	@mkdir -p $(STAMPS)
 	@cat eco/$(ECO)/eco.tcl eco/$(ECO)/eco_route.tcl scripts/eco_held_shapes.py scripts/eco_held_route.tcl \
-		scripts/eco_splice_wiring.tcl | sha256sum > $@.new
+		scripts/eco_splice_wiring.tcl scripts/eco_corner_check.py | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the ECO on the base's routed database, then its final report, netlist and GDS

@@ -4,8 +4,9 @@ Integration notes
 ``tic`` is a hard macro of 108.432 x 151.74 um. The chip places eight instances in a row above the DACs, one for each transmit
 chain, abutted west to east, and times them through their views and abstract alone. The figures in these notes come from
 release 1.2, the routed database of the RTL and flow of commit ``2340ae6`` with the views committed in ``331d37f``, and each
-names the run that produced it. What changes for the chip against release 1.1 is listed at the end, under "Changes from
-release 1.1".
+names the run that produced it. Release 1.3, not yet signed off, keeps the abstract, pins, pitch and constraints of release
+1.2 and adds a register as a metal-only ECO; what changes for the chip is listed at the end, under "Changes from release 1.2", with figures
+of its ECO revision, and the changes of release 1.2 against release 1.1 under "Changes from release 1.1".
 
 Hand-off set
 ------------
@@ -13,7 +14,8 @@ Hand-off set
 ``make handoff`` collects the set in ``build/handoff`` from the routed database and the views. It leaves no set behind if a file
 is missing, if a flow stage has not run since its inputs last changed, if a file is older than the routed database, or if
 ``rtl/`` or ``flow/`` holds uncommitted changes. The manifest names the last commit that changed ``rtl/`` or ``flow/``, which
-is ``2340ae6`` for release 1.2. The views and the abstract are also committed under ``views/``, and sign-off holds them
+is ``2340ae6`` for release 1.2. For a metal-only revision (``make handoff REVISION=alarm_mask``, the set of release 1.3) it
+also checks the stages ``eco_synth`` and ``eco_alarm_mask`` and counts ``eco/alarm_mask/`` among the design's folders. The views and the abstract are also committed under ``views/``, and sign-off holds them
 equal to those that each rebuild writes.
 
 .. list-table::
@@ -457,3 +459,45 @@ carrier of 1.8 GHz, for example, the adapted coefficient is about half of releas
 so a shift that gave a stable loop of gain 0.88 with 5 taps gives 3.3 with 9, and the images grow instead of settling. The chip raises
 the shift by about the base-2 logarithm of the squared ratio of the responses at its carrier (2 at 1.8 GHz), and adapts the
 skew coefficients again.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 is the metal-only ECO ``ALARM_MASK`` on a base that adds a pool of spare cells to release 1.2. Its hand-off set
+will be the ECO revision, built by ``make eco_alarm_mask`` on the base's routed database (specification, sections Spare
+cells and Metal-only changes). It has not passed sign-off yet (27 corner-spacing places in its routing), so ``views/`` and
+the hand-off set stay those of release 1.2. The figures below come from the ECO revision of commit ``057c517`` and its
+views built by ``make views REVISION=alarm_mask``. For the chip:
+
+- ``tic.lef`` is byte for byte that of release 1.2 (``make views REVISION=alarm_mask`` against ``views/tic.lef``): the outline
+  108.432 x 151.74 um, the abutment pitch, every pin's layer, shape and place, the supply straps and the obstructions are
+  unchanged, and so are the ports, modes and constraint files.
+- Register ``ALARM_MASK`` (address 0x0F, bits 3:0, reset 0) masks an alarm line from the update engine (interface chapter,
+  Registers). With the mask at 0, the block behaves as release 1.2. Address 0x0E stays unused and reads 0.
+- The ECO changes the masks of M1 to M5 and V1 to V4 (``make route_diff``: 40 new and 38 rerouted signal nets, no clock
+  net changed); the ECO's sign-off holds M6 to M9 and V5 to V8, the cells, their places and the fill to the base
+  (``[frozen]`` of ``signoff/tic_alarm_mask.toml``). The base layers of release 1.3 differ from release 1.2 by the pool of
+  736 spare cells (46 clusters), so a chip that moves from 1.2 takes a new set of base masks once; a later metal-only change
+  to 1.3 keeps them.
+- Each instance's scan chains hold the pool's 92 spare flip-flops: 748 and 749 flip-flops a chain where release 1.2 had 736
+  and 737. A chip's scan patterns are generated again for the new chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.2
+     - 1.3 (ECO revision)
+   * - views' ``max_clock_tree_path`` rise, SS / TT / FF
+     - 250.6 / 195.5 / 164.3 ps
+     - 255.1 / 195.7 / 163.9 ps
+   * - views' mean clock arrival, SS / TT / FF
+     - 233.1 / 180.4 / 149.7 ps
+     - 235.4 / 181.8 / 150.6 ps
+   * - views' cell area
+     - 8,267.0 um\ :sup:`2`
+     - 8,336.3 um\ :sup:`2`
+   * - scan chains
+     - 736 and 7 x 737 flip-flops
+     - 748 and 749 flip-flops (five chains of 748, three of 749)

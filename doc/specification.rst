@@ -716,7 +716,12 @@ its own sign-off configuration. The procedure is:
    a routed database reroutes neighbours too, so the stage writes the patched layout as DEF and routes in a scratch session
    that holds every other routed net, clock nets included, as special wires: the router sees them as fixed shapes and routes
    only the touched nets (``scripts/eco_held_route.tcl``), on M2 to M5 for ``ALARM_MASK``, so that the masks of M6 to M9 and
-   V5 to V8 stay those of the base and its sign-off holds them so. The touched nets' wiring is then written into the stage's
+   V5 to V8 stay those of the base and its sign-off holds them so. The router does not hold its new wires and patches to the
+   corner spacing rules against held wires, so ``scripts/eco_corner_check.py`` finds each such place (diagonal neighbours
+   whose convex corners lie closer than the layer's corner spacing), and both nets of each place are routed again in a further
+   round, every other net held, so that the router sees both as its own, for up to six rounds. A clock net, a net with a
+   non-default rule and a net with wires above M5 is never routed again; the nets routed again for corner spacing count in
+   the nets routed again. The touched nets' wiring is then written into the stage's
    database shape for shape (``scripts/eco_splice_wiring.tcl``), and every other wire and via stays as in the base. If that
    scratch route leaves DRC violations or stops, the touched nets are routed in the database itself: a pin that loses its
    access points stops the router (DRT-1231) on a net that was not touched, and that net's wires are then destroyed and

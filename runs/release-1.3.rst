@@ -58,23 +58,180 @@ spare, and on the M5 obstruction), ``make scan_shift``, ``make clock_tree``, ``m
 at FF, through the views within 1.6 ps). Hold at FF stays under the 8 ps aim on one func and two shift endpoints. The flow ran
 beside other runs: floorplan to GDS about 2 h 25 min, of which detailed route 38 min and the timing ECO 78 min.
 
+``signoff run signoff/tic.toml --release`` on the same base database (checkout ``057c517``, whose changes touch no base
+input): ``SIGNOFF PASS tic: 30 passed``, with the figures of the record.
+
 ECO
 ---
 
 The patch (``rtl.patch``, ``model.patch``, ``tb.patch``) passes the bench: 12 of 12 runs, the four planted mask faults fail
-``bench``, mutants 27/30 and 20/20, coverage 98.1 % lines and 98.2 % branches (``signoff run signoff/tic_alarm_mask.toml --only``
-on the patched sources). The gate list of ``eco.tcl`` applied to the base's placed database was proved equal to the patched
-RTL's synthesis by ``signoff --only equiv`` (6 of 6 items), and the unpatched base failed it on the five new registers.
+``bench``, mutants 27/30 and 20/20, coverage 98.1 % lines and 98.2 % branches. The gate list of ``eco.tcl`` applied to the
+base's placed database was proved equal to the patched RTL's synthesis by ``signoff --only equiv`` (6 of 6 items), and the
+unpatched base failed it on the five new registers; the routed ECO passes ``equiv`` and ``rtl`` in its own sign-off below.
 
-The ECO used 46 spares (5 SDFHx1, 15 NAND2x1, 11 NOR2x1, 11 INVx1, 4 OAI22x1) and touched 78 nets. Routing:
+Spares used by ``eco.tcl`` (46 of 736) and left, by type:
 
-- Touched nets only: ``[ERROR DRT-1231] Pin u_registers/centre_field\[8\]$_SDFFE_PP1P_/SI does not have access point``, on a
-  net that the ECO did not touch. The remedy did not run, because ``eco_route.tcl`` looks for the message text in the error,
-  which carries only the ID, and for another wording. ``eco_route.tcl`` now reads the pins from the stage's log (the pattern
-  matches the line above) and stops on any DRC violation, but the ECO has not been run again with it.
-- Every signal net (49,831) routed again with the clock nets kept: ``80 DRC violations``. The stage does not stop on DRC, so
-  it went on to the final report and GDS.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
 
-The ECO revision is therefore not signed off, and neither its views, its ``signoff run``, ``make route_diff`` nor its project
-checks were run. Release 1.2 stays the signed-off release. Next: run the ECO again with the corrected remedy and bound
-``nets_rerouted`` by that attempt (DR-43).
+   * - Spare
+     - used
+     - left
+   * - SDFHx1 (mask and strobe registers)
+     - 5
+     - 87
+   * - NAND2x1
+     - 15
+     - 123
+   * - NOR2x1
+     - 11
+     - 127
+   * - INVx1
+     - 11
+     - 81
+   * - OAI22x1
+     - 4
+     - 42
+   * - AOI22x1, BUFx2, HB4xp67
+     - 0
+     - 46 each
+   * - TIELOx1, TIEHIx1 (ties of the clusters)
+     - 0
+     - 46 each
+
+The edits touch 78 nets (40 new, 38 existing). Routing attempts, in the order that the stage takes them now, with the run
+of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Attempt
+     - Result
+   * - touched nets in the database, DRT-1231 remedy (``25b92cb``)
+     - previous session: stopped on ``DRT-1231`` (``u_registers/centre_field[8]`` ``SI``), the remedy did not fire. This
+       session, with the pins read from the router's own log: no DRT-1231, but the router reworked neighbours' wires across
+       the die, with 451 violations after its first pass and 80 after its second; stopped by hand at 38 min.
+   * - every signal net again, clock nets kept (``edc9baa``)
+     - previous session: 80 DRC violations left, 49,831 nets routed again.
+   * - touched nets only, every other net held as special wires in a scratch session, M2 to M7 (trial, not committed)
+     - 0 router violations after 6 passes, 12 min; 78 nets changed, M1 to M7 and V1 to V6.
+   * - the same on M2 to M5 (``057c517``)
+     - ``make eco_alarm_mask``: 0 router violations after 6 passes (527, 34, 34, 10, 10, 0), detailed route 7 min 15 s,
+       stage 18 min with final report and GDS. ``make route_diff``: 40 new and 38 rerouted signal nets, no clock net
+       changed, layers changed M1 to M5 and V1 to V4. Sign-off below: ``frozen`` and every goal pass, but ``routing``
+       finds 27 corner-spacing places (M2 4, M3 22, M4 1) between new wires or the router's patches and held wires,
+       and ``drc`` 6 markers of M3.S.6 at the same places.
+   * - rounds: each round's corner-spacing places (``scripts/eco_corner_check.py``, which finds exactly the 27 places of
+       the sign-off on that database) routed again with a keep-out in the gap (trial)
+     - round 2 stuck at one short against a held net; stopped.
+   * - rounds with the held corner grown in the scratch session (trial)
+     - 27, 17, 12 places on 20, 10, 9 nets: the places recur at the same pins; stopped.
+   * - rounds routing both nets of each place again, no clock, non-default-rule or above-M5 net (the committed stage)
+     - round 1: 78 nets, 27 places on 20 nets; round 2: 46 nets, 24 places; still running at this record, not converged.
+
+The router keeps the layers' minimum spacing on one axis at these places (18 nm on M3) and leaves the other at 0 to 7 nm,
+so the corner is 18 to 19.3 nm from the held corner where the rule asks 20 nm (40 on M4). It does so only against held
+(special) wires: the base, routed with every net its own, has no such place.
+
+``signoff run signoff/tic_alarm_mask.toml --record`` on the M2-to-M5 database (``057c517``, views of that database under
+``build/views/alarm_mask``): ``SIGNOFF FAIL``, 29 passed, ``routing`` and ``drc`` failed, so no record row was kept. Its
+figures, with the project checks on the same database, all of which passed:
+
+- setup +55.0 ps at SS (func), +5.437 ns (shift); hold +4.8 ps at FF (both modes; the aim of 8 ps is missed on the same
+  scan-input and functional endpoints as the base, ``make hold_classes``: 2 func and 3 shift endpoints, 883 hold buffers);
+- cells added, removed, resized and moved 0, nets routed again 78 (goal 78), M6 to M9 and V5 to V8 unchanged
+  (``[frozen] layers``); base layers, ports, pins, pin order and outline unchanged;
+- wire 207,821 um, power 56.0 mW (estimate), IR drop 1.82 % (estimate), port skew 21.8 ps, clock skew 41.4 ps;
+- ``make clock_tree`` 268.1 ps (estimate) and 42.6 ps, ``make check_cells`` SLVT 20.1 %, utilization 55.1 %,
+  ``make check_floorplan`` on the ECO's 6_final.odb (pool held by master and place), ``make scan_shift`` (5 chains of 748,
+  3 of 749), ``make reset_xsim`` (patched RTL and its synthesis), ``make compare_views`` (6,192 figures within 0.6 ps at
+  SS, 0.4 at TT, 0.3 at FF), ``make abutment`` (flat +515.9 ps setup at SS, +79.5 ps hold at FF, views within 1.6 ps).
+
+The ECO revision is therefore not signed off; ``signoff/pending`` lists its ``routing`` and ``drc`` items. Its views were not
+committed: ``views/`` holds release 1.2's, which stays the signed-off release and the hand-off. ``make handoff
+REVISION=alarm_mask`` was not run, nor ``--release`` on the ECO configuration.
+
+Before and after
+----------------
+
+Release 1.2 from ``release-1.2.rst``; the base from its record run (``dc4f99e``); the ECO from the failing sign-off run
+above. Power, IR drop and insertion delay rest on the SRAMs' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - 1.2 (``84018d6``)
+     - 1.3 base
+     - 1.3 ECO (not signed off)
+   * - cells as placed
+     - 47,757
+     - 48,283 (736 spares)
+     - 48,283 (46 spares used, 690 left)
+   * - cell area, utilization
+     - 6,732 um², 54.6 %
+     - 6,801 um², 55.1 %
+     - 6,801 um², 55.1 %
+   * - power at TT
+     - 55.8 mW
+     - 56.0 mW
+     - 56.0 mW
+   * - setup at SS (func)
+     - +17.5 ps
+     - +56.9 ps
+     - +55.0 ps
+   * - hold at FF
+     - +7.3 ps
+     - +5.9 ps
+     - +4.8 ps
+   * - insertion, skew (``make clock_tree``)
+     - 265.5, 42.2 ps
+     - 268.1, 42.6 ps
+     - 268.1, 42.6 ps
+   * - port skew
+     - 22.0 ps
+     - 21.7 ps
+     - 21.8 ps
+   * - IR drop
+     - 1.82 %
+     - 1.82 %
+     - 1.82 %
+   * - SLVT share
+     - 20.3 %
+     - 20.1 %
+     - 20.1 %
+   * - hold buffers
+     - 1,112
+     - 883
+     - 883
+   * - wire length
+     - 204,464 um
+     - 206,509 um
+     - 207,821 um
+   * - nets routed again
+     - 
+     - 
+     - 78 (40 new)
+   * - layers changed
+     - 
+     - every layer against 1.2 (pool)
+     - M1 to M5, V1 to V4
+   * - run times
+     - 
+     - floorplan to GDS about 2 h 25 min
+     - ECO stage 18 min; sign-off 25 min
+
+``make worst_paths REVISION=alarm_mask`` on the ``057c517`` database stopped on its own check: ``FAIL: 558 loaded drivers
+without parasitics and 0 partly without, from 6_final.spef``, so the ECO's worst paths are not recorded; the cause (the
+final report's extraction of the ECO database, or how the script matches its nets) was not looked into. The sign-off's
+``slack`` and ``parasitics`` checks, with their own extraction, passed on that database. ``routed.png`` shows that database with the 46 spare clusters framed in red and the 46 spares that
+the ECO used in blue (``make spares_picture REVISION=alarm_mask``); ``routed-1.2.png`` is release 1.2.
+
+Clean checkout
+--------------
+
+``make signoff`` runs from a clone of ``4fe3b82`` with an empty ``HOME`` and an empty build folder, beside the locked limits.
+At this record its base flow had reached the timing ECO; its result is not part of this record.

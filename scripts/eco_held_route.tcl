@@ -25,6 +25,17 @@ foreach name [split [string trim [read $channel]] "\n"] {
         utl::error FLW 995 "touched net $name is not in the DEF"
     }
     dict set touched $name 1
+    # a net that an earlier round routed, or held, is routed again
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+    }
 }
 close $channel
 

@@ -151,6 +151,8 @@ def main():
     parser.add_argument("--touched", type=Path, required=True, help="names of the nets that the ECO routes, one a line")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF and any LEF with vias")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--reroute", action="store_true",
+                        help="the touched nets may still have wires, which the scratch session removes")
     parser.add_argument("--wiring", action="store_true",
                         help="write the touched nets' wiring as encoder operations (N, P, T, V, R lines) instead")
     args = parser.parse_args()
@@ -195,7 +197,7 @@ def main():
             name, body = entry.group(1), entry.group(2)
             seen.add(name)
             if name in touched:
-                if "+ ROUTED" in body:
+                if "+ ROUTED" in body and not args.reroute:
                     sys.exit(f"FAIL: touched net {name} still has wires in {args.def_file}")
                 continue
             try:

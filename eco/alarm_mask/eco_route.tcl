@@ -22,12 +22,17 @@ source $::env(TIC_ROOT)/scripts/eco_splice_wiring.tcl
 # A scratch session reads the patched layout as DEF, holds every other routed net (the clock
 # nets among them) as special wires, and routes the touched nets around them
 # (scripts/eco_held_route.tcl); their wiring is then written into this database. Other nets'
-# wires and vias stay as in the base, shape for shape.
+# wires and vias stay as in the base, shape for shape. The router does not hold its new wires
+# to the corner spacing rules against held wires, so scripts/eco_corner_check.py finds those
+# places; both nets of each place are routed again in a further round, every other net held,
+# so that the router sees them both as its own. A clock net, one with a non-default rule and
+# one with wires above M5 is never routed again.
 dict for {name flag} $touched {
     destroy_wire [$block findNet $name]
 }
-set patched $::env(RESULTS_DIR)/7_1_patched.def
-set touched_list $::env(RESULTS_DIR)/7_1_touched.txt
+set results $::env(RESULTS_DIR)
+set patched $results/7_1_patched.def
+set touched_list $results/7_1_touched.txt
 write_def $patched
 set channel [open $touched_list w]
 dict for {name flag} $touched {
@@ -35,41 +40,114 @@ dict for {name flag} $touched {
 }
 close $channel
 set lefs [list $::env(TECH_LEF)]
-set held_report $::env(REPORTS_DIR)/7_eco_drc_held.rpt
-set held_log $::env(LOG_DIR)/7_eco_held.log
-file delete -force $held_report $::env(RESULTS_DIR)/7_2_held.def
+set python [list python3 $::env(TIC_ROOT)/scripts]
+# The touched nets are short but for the read-back path; M5 serves them, so that M6 to M9 and
+# V5 to V8 keep the base's masks.
+set ::env(TIC_HELD_TOP_LAYER) M5
+set held_shapes [list $results/7_1_held_shapes.txt]
+set wirings {}
+set attempt failed
+set partners [dict create]
 set held_failed [catch {
     exec python3 $::env(TIC_ROOT)/scripts/eco_held_shapes.py $patched --touched $touched_list --lef {*}$lefs \
-        --out $::env(RESULTS_DIR)/7_1_held_shapes.txt >@ stdout 2>@ stderr
-    set ::env(TIC_HELD_DEF) $patched
-    set ::env(TIC_HELD_SHAPES) $::env(RESULTS_DIR)/7_1_held_shapes.txt
-    set ::env(TIC_HELD_TOUCHED) $touched_list
-    set ::env(TIC_HELD_OUT) $::env(RESULTS_DIR)/7_2_held.def
-    set ::env(TIC_HELD_DRC) $held_report
-    # The touched nets are short but for the read-back path; M5 serves them, so that M6 to M9
-    # and V5 to V8 keep the base's masks.
-    set ::env(TIC_HELD_TOP_LAYER) M5
-    exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
-        $::env(TIC_ROOT)/scripts/eco_held_route.tcl > $held_log 2>@1
-    exec python3 $::env(TIC_ROOT)/scripts/eco_held_shapes.py $::env(RESULTS_DIR)/7_2_held.def --wiring \
-        --touched $touched_list --lef {*}$lefs --out $::env(RESULTS_DIR)/7_2_wiring.txt >@ stdout 2>@ stderr
+        --out $results/7_1_held_shapes.txt >@ stdout 2>@ stderr
+    set input $patched
+    set to_route $touched_list
+    # nets with wires above M5, which a further round may not route again, since those masks stay
+    set high [dict create]
+    set channel [open $results/7_1_held_shapes.txt]
+    while {[gets $channel line] >= 0} {
+        if {[string index $line 0] eq "N"} {
+            set name [string range $line 2 end]
+        } elseif {[regexp {^R M[6-9] |^V VIA(5|6|7|8)} $line]} {
+            dict set high $name 1
+        }
+    }
+    close $channel
+    for {set round 1} {$round <= 6} {incr round} {
+        set output $results/7_2_held_$round.def
+        set report $::env(REPORTS_DIR)/7_eco_drc_held_$round.rpt
+        set log $::env(LOG_DIR)/7_eco_held_$round.log
+        file delete -force $output $report
+        if {$round > 1} {
+            # the touched nets that the last round left clean are held now too
+            exec python3 $::env(TIC_ROOT)/scripts/eco_held_shapes.py $input --touched $to_route --reroute \
+                --lef {*}$lefs --out $results/7_2_held_shapes_$round.txt >@ stdout 2>@ stderr
+            lappend held_shapes $results/7_2_held_shapes_$round.txt
+        }
+        set ::env(TIC_HELD_DEF) $input
+        set ::env(TIC_HELD_SHAPES) [lindex $held_shapes end]
+        set ::env(TIC_HELD_TOUCHED) $to_route
+        set ::env(TIC_HELD_OUT) $output
+        set ::env(TIC_HELD_DRC) $report
+        exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+            $::env(TIC_ROOT)/scripts/eco_held_route.tcl > $log 2>@1
+        set violations [drc_count $report]
+        set count [llength [split [string trim [read [set channel [open $to_route]]]] "\n"]]
+        close $channel
+        exec python3 $::env(TIC_ROOT)/scripts/eco_held_shapes.py $output --wiring --touched $to_route \
+            --lef {*}$lefs --out $results/7_2_wiring_$round.txt >@ stdout 2>@ stderr
+        lappend wirings $results/7_2_wiring_$round.txt
+        set corners $results/7_2_corners_$round.txt
+        exec python3 $::env(TIC_ROOT)/scripts/eco_corner_check.py $output --routed $to_route --held {*}$held_shapes \
+            --lef {*}$lefs --out $corners >@ stdout 2>@ stderr
+        set channel [open $corners]
+        set places [split [string trim [read $channel]] "\n"]
+        close $channel
+        set again [dict create]
+        foreach place $places {
+            if {$place eq ""} {
+                continue
+            }
+            set words [split $place " "]
+            dict set again [lindex $words 6] 1
+            # the held net of the place too, unless it is a clock net, has a non-default rule or wires above M5
+            set held [lindex $words 7]
+            set net [$block findNet $held]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $held]]
+            }
+            if {$net eq "NULL"} {
+                utl::error FLW 967 "the corner check named net $held, which is not in the database"
+            }
+            if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL" && ![dict exists $high $held]} {
+                dict set again $held 1
+                if {![dict exists $touched [$net getName]]} {
+                    dict set partners [$net getName] 1
+                }
+            }
+        }
+        set places [expr {[dict size $again] ? [llength $places] : 0}]
+        puts "eco: held round $round: $count nets routed, $violations DRC violations, $places corner spacing places on [dict size $again] nets"
+        if {$violations > 0} {
+            break
+        }
+        if {[dict size $again] == 0} {
+            set attempt held
+            break
+        }
+        # the next round: both nets of each place again
+        set to_route $results/7_2_route_[expr {$round + 1}].txt
+        set channel [open $to_route w]
+        puts $channel [join [dict keys $again] "\n"]
+        close $channel
+        set input $output
+    }
 } message]
 if {$held_failed} {
-    puts "eco: the held attempt stopped: $message (log $held_log)"
+    puts "eco: the held attempt stopped: $message"
     set attempt failed
-} else {
-    set violations [drc_count $held_report]
-    puts "eco: touched nets routed around held wires, [dict size $touched] nets, $violations DRC violations"
-    if {$violations > 0} {
-        set attempt failed
-    } else {
-        set spliced [splice_wiring $::env(RESULTS_DIR)/7_2_wiring.txt]
-        if {$spliced != [dict size $touched]} {
-            utl::error FLW 989 "$spliced of [dict size $touched] touched nets were written back"
-        }
-        set attempt held
-        set rerouted $spliced
+} elseif {$attempt eq "held"} {
+    # each round's wiring replaces the last one's for the nets that it routed
+    foreach wiring $wirings {
+        splice_wiring $wiring
     }
+    set violations 0
+    set rerouted [expr {[dict size $touched] + [dict size $partners]}]
+    puts "eco: touched nets routed around held wires in [llength $wirings] rounds, $rerouted nets\
+        ([dict size $partners] of them for corner spacing)"
+} else {
+    puts "eco: the held attempt left DRC or corner spacing places after [llength $wirings] rounds"
 }
 
 # second attempt: the touched nets routed in this database
