@@ -714,19 +714,18 @@ its own sign-off configuration. The procedure is:
    nearest a tight path are not used up by gates that have room.
 4. Route the nets that the edits touched, with every other wire and the clock nets kept as routed. The detailed router given
    a routed database reroutes neighbours too, so the stage writes the patched layout as DEF and routes in a scratch session
-   that holds every other routed net, clock nets included, as special wires: the router sees them as fixed shapes and routes
-   only the touched nets (``scripts/eco_held_route.tcl``), on M2 to M5 for ``ALARM_MASK``, so that the masks of M6 to M9 and
-   V5 to V8 stay those of the base and its sign-off holds them so. The router does not hold its new wires and patches to the
-   corner spacing rules against held wires, so ``scripts/eco_corner_check.py`` finds each such place (diagonal neighbours
-   whose convex corners lie closer than the layer's corner spacing), and both nets of each place are routed again in a further
-   round, every other net held, so that the router sees both as its own, for up to six rounds. A clock net, a net with a
-   non-default rule and a net with wires above M5 is never routed again; the nets routed again for corner spacing count in
-   the nets routed again. The touched nets' wiring is then written into the stage's
-   database shape for shape (``scripts/eco_splice_wiring.tcl``), and every other wire and via stays as in the base. If that
-   scratch route leaves DRC violations or stops, the touched nets are routed in the database itself: a pin that loses its
-   access points stops the router (DRT-1231) on a net that was not touched, and that net's wires are then destroyed and
-   routed again. If the router still leaves DRC violations, every signal net is routed again, the clock nets still kept. The
-   stage stops on any DRC violation that the last attempt leaves, and its log names the attempt that routed.
+   that removes every other routed net's wires, puts each of their shapes (via cuts and enclosures included) back as an
+   obstruction and marks those nets special, so that the router routes only the touched nets and keeps every rule against
+   the held shapes (``scripts/eco_held_route.tcl``), on M2 to M5 for ``ALARM_MASK``, so that the masks of M6 to M9 and V5 to
+   V8 stay those of the base and its sign-off holds them so. Held as special wires instead, the router kept the minimum
+   spacing but not the corner spacing against them (27 places on M2 to M4 in the first ``ALARM_MASK`` route), so
+   ``scripts/eco_corner_check.py`` looks for such places after each round, and the routed net of any place is routed again
+   in a further round, for up to six rounds. The touched nets' wiring is then written into the stage's database shape for
+   shape (``scripts/eco_splice_wiring.tcl``), and every other wire and via stays as in the base. If the scratch route
+   leaves DRC violations or stops, the touched nets are routed in the database itself: a pin that loses its access points
+   stops the router (DRT-1231) on a net that was not touched, and that net's wires are then destroyed and routed again. If
+   the router still leaves DRC violations, every signal net is routed again, the clock nets still kept. The stage stops on
+   any DRC violation that the last attempt leaves, and its log names the attempt that routed.
 5. Time the result at SS and FF from the ECO's own extraction. A setup or hold miss on a new path is mended with spare cells
    only: a gate moves to a nearer spare by its place in the gate list, or a spare ``BUFx2`` or ``HB4xp67`` is added to the
    gate list on the failing net, and the stage runs again.

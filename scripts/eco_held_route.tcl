@@ -1,10 +1,12 @@
 # Route the nets that a metal-only ECO touched, with every other wire held as it is.
 #
 # A scratch session, started by the ECO stage: it reads the DEF that the stage wrote after its
-# edits (read from the database, held nets crash the router), makes every other routed net
-# special with its wires as special wires (scripts/eco_held_shapes.py), so that the router
-# sees them as fixed shapes and routes none of them, then routes the touched nets and writes
-# the DEF back. The stage copies the touched nets' wiring from it into its database.
+# edits, removes the wires of every other routed net and puts each of their shapes, via cuts
+# and enclosures included, back as an obstruction (scripts/eco_held_shapes.py), and marks those
+# nets special, so that the router routes none of them and keeps every rule, corner spacing
+# included, against their shapes. Held as special wires instead, the router kept its minimum
+# spacing but not the corner spacing against them. It then routes the touched nets and writes
+# the DEF; the stage copies the touched nets' wiring from it into its database.
 #
 # Environment: TIC_HELD_DEF (input), TIC_HELD_SHAPES, TIC_HELD_TOUCHED, TIC_HELD_OUT (DEF
 # written), TIC_HELD_DRC (the router's report), TIC_HELD_TOP_LAYER (the highest layer that the
@@ -25,24 +27,17 @@ foreach name [split [string trim [read $channel]] "\n"] {
         utl::error FLW 995 "touched net $name is not in the DEF"
     }
     dict set touched $name 1
-    # a net that an earlier round routed, or held, is routed again
+    # a net that an earlier round routed is routed again
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    if {[$net isSpecial]} {
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
-        }
-        $net clearSpecial
-    }
 }
 close $channel
 
-# held nets: special, with their shapes as special wires
+# held nets: special and without wires, their shapes obstructions
 set held 0
 set boxes 0
-set swire NULL
 set channel [open $::env(TIC_HELD_SHAPES)]
 while {[gets $channel line] >= 0} {
     set kind [string index $line 0]
@@ -57,11 +52,10 @@ while {[gets $channel line] >= 0} {
             odb::dbWire_destroy [$net getWire]
         }
         $net setSpecial
-        set swire [odb::dbSWire_create $net ROUTED]
         incr held
     } elseif {$kind eq "R"} {
         lassign $line kind layer x1 y1 x2 y2
-        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
         incr boxes
     } elseif {$kind eq "V"} {
         lassign $line kind via x y
@@ -69,7 +63,11 @@ while {[gets $channel line] >= 0} {
         if {$tech_via eq "NULL"} {
             utl::error FLW 997 "no via $via in the technology"
         }
-        odb::dbSBox_create $swire $tech_via $x $y NONE
+        foreach box [$tech_via getBoxes] {
+            set layer [$box getTechLayer]
+            odb::dbObstruction_create $block $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+        }
         incr boxes
     } else {
         utl::error FLW 998 "unread line in $::env(TIC_HELD_SHAPES): $line"
@@ -91,7 +89,7 @@ foreach net [$block getNets] {
     }
     incr to_route
 }
-puts "held: $held nets held as special wires ($boxes shapes), $to_route touched nets to route"
+puts "held: $held nets held as obstructions ($boxes shapes), $to_route touched nets to route"
 
 set top $::env(TIC_HELD_TOP_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top

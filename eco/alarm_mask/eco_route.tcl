@@ -20,13 +20,11 @@ source $::env(TIC_ROOT)/scripts/eco_splice_wiring.tcl
 
 # first attempt: the touched nets alone, every other wire held
 # A scratch session reads the patched layout as DEF, holds every other routed net (the clock
-# nets among them) as special wires, and routes the touched nets around them
+# nets among them) as obstructions of its shapes, and routes the touched nets around them
 # (scripts/eco_held_route.tcl); their wiring is then written into this database. Other nets'
-# wires and vias stay as in the base, shape for shape. The router does not hold its new wires
-# to the corner spacing rules against held wires, so scripts/eco_corner_check.py finds those
-# places; both nets of each place are routed again in a further round, every other net held,
-# so that the router sees them both as its own. A clock net, one with a non-default rule and
-# one with wires above M5 is never routed again.
+# wires and vias stay as in the base, shape for shape. scripts/eco_corner_check.py then looks
+# for corner spacing places against held wires, which the router missed when they were held
+# as special wires; the routed net of any such place is routed again in a further round.
 dict for {name flag} $touched {
     destroy_wire [$block findNet $name]
 }
@@ -47,30 +45,18 @@ set ::env(TIC_HELD_TOP_LAYER) M5
 set held_shapes [list $results/7_1_held_shapes.txt]
 set wirings {}
 set attempt failed
-set partners [dict create]
 set held_failed [catch {
     exec python3 $::env(TIC_ROOT)/scripts/eco_held_shapes.py $patched --touched $touched_list --lef {*}$lefs \
         --out $results/7_1_held_shapes.txt >@ stdout 2>@ stderr
     set input $patched
     set to_route $touched_list
-    # nets with wires above M5, which a further round may not route again, since those masks stay
-    set high [dict create]
-    set channel [open $results/7_1_held_shapes.txt]
-    while {[gets $channel line] >= 0} {
-        if {[string index $line 0] eq "N"} {
-            set name [string range $line 2 end]
-        } elseif {[regexp {^R M[6-9] |^V VIA(5|6|7|8)} $line]} {
-            dict set high $name 1
-        }
-    }
-    close $channel
     for {set round 1} {$round <= 6} {incr round} {
         set output $results/7_2_held_$round.def
         set report $::env(REPORTS_DIR)/7_eco_drc_held_$round.rpt
         set log $::env(LOG_DIR)/7_eco_held_$round.log
         file delete -force $output $report
         if {$round > 1} {
-            # the touched nets that the last round left clean are held now too
+            # the touched nets that the last round left clean are held now too, as obstructions
             exec python3 $::env(TIC_ROOT)/scripts/eco_held_shapes.py $input --touched $to_route --reroute \
                 --lef {*}$lefs --out $results/7_2_held_shapes_$round.txt >@ stdout 2>@ stderr
             lappend held_shapes $results/7_2_held_shapes_$round.txt
@@ -99,23 +85,7 @@ set held_failed [catch {
             if {$place eq ""} {
                 continue
             }
-            set words [split $place " "]
-            dict set again [lindex $words 6] 1
-            # the held net of the place too, unless it is a clock net, has a non-default rule or wires above M5
-            set held [lindex $words 7]
-            set net [$block findNet $held]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ {}} $held]]
-            }
-            if {$net eq "NULL"} {
-                utl::error FLW 967 "the corner check named net $held, which is not in the database"
-            }
-            if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL" && ![dict exists $high $held]} {
-                dict set again $held 1
-                if {![dict exists $touched [$net getName]]} {
-                    dict set partners [$net getName] 1
-                }
-            }
+            dict set again [lindex [split $place " "] 6] 1
         }
         set places [expr {[dict size $again] ? [llength $places] : 0}]
         puts "eco: held round $round: $count nets routed, $violations DRC violations, $places corner spacing places on [dict size $again] nets"
@@ -126,7 +96,7 @@ set held_failed [catch {
             set attempt held
             break
         }
-        # the next round: both nets of each place again
+        # the next round: the routed net of each place again
         set to_route $results/7_2_route_[expr {$round + 1}].txt
         set channel [open $to_route w]
         puts $channel [join [dict keys $again] "\n"]
@@ -143,9 +113,8 @@ if {$held_failed} {
         splice_wiring $wiring
     }
     set violations 0
-    set rerouted [expr {[dict size $touched] + [dict size $partners]}]
-    puts "eco: touched nets routed around held wires in [llength $wirings] rounds, $rerouted nets\
-        ([dict size $partners] of them for corner spacing)"
+    set rerouted [dict size $touched]
+    puts "eco: touched nets routed around held wires in [llength $wirings] rounds, $rerouted nets"
 } else {
     puts "eco: the held attempt left DRC or corner spacing places after [llength $wirings] rounds"
 }
