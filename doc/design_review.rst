@@ -299,9 +299,9 @@ setup at SS by 231.9 ps, and the all-LVT pool lowers the SLVT share.
        net is routed again if DRC remains. Both attempts are recorded. Routed in the database itself, the touched nets
        stopped once on DRT-1231 and, in another run, left 451 violations after the router's first pass while it reworked
        neighbours' wires; the full reroute left 80. The stage therefore routes first in a scratch session that holds every
-       other net as special wires (specification, section Metal-only changes, step 4): 78 nets, 0 router violations, but
-       27 corner-spacing places against held wires, which sign-off's ``routing`` and ``drc`` report. Still open: further
-       rounds route both nets of each place again.
+       other net as special wires: 78 nets, 0 router violations, but 27 corner-spacing places against held wires, which
+       sign-off's ``routing`` and ``drc`` reported. Holding the other nets' shapes as obstructions instead (specification,
+       section Metal-only changes, step 4) routed the 78 nets with 0 violations and 0 places, and the ECO's sign-off passes.
      - the ECO's routing attempts in the run record of release 1.3; ``make route_diff`` (78 nets, no clock net changed)
    * - DR-39
      - The gate list takes the nearest free spare in its own order, so the decode and mask gates use up the NAND2 cells
@@ -347,8 +347,7 @@ setup at SS by 231.9 ps, and the all-LVT pool lowers the SLVT share.
      - medium
      - ``tic_alarm_mask.toml`` bounds ``nets_rerouted`` by the first attempt: the 78 touched nets, which the held-wire
        route routes and nothing else. It routed them on M2 to M5, so the configuration also freezes M6 to M9 and V5 to V8;
-       both passed on that database. The corner-spacing rounds route held nets too, so the bound rises by those once
-       they converge, by the count that they give.
+       both pass in the ECO's sign-off (``d2585ae``: 78 nets routed again, M6 to M9 and V5 to V8 unchanged).
      - goals in the sign-off of ``tic_alarm_mask.toml``, the ECO's routing attempts in the run record of release 1.3
    * - DR-44
      - ``alarm_sample`` has no reset, so a pulse on ``dac_alarm[1]`` sampled at ``R+2`` sets ``ALARM`` bit 1 at ``R+3``,

@@ -172,6 +172,15 @@ SRAM timing rests on typical-only views, so every figure here is an estimate.
      - 0 (router); 27 corner-spacing places, 6 M3.S.6
      - 48,283 cells, 46 spares used, 78 nets routed again
      - `release-1.3.rst`_
+   * - release 1.3 ECO ``ALARM_MASK``, commit ``d2585ae``, other nets held as obstructions
+     - metal-only ECO, SIGNOFF PASS (``--record``)
+     - +0.055
+     - 0.000
+     - +0.0047
+     - 0
+     - 0
+     - 48,283 cells, 46 spares used, 78 nets routed again
+     - `release-1.3.rst`_
 
 The cell count by unit of the latest synthesis is in ``cell_count_synth.rst``, the mutant survivors are in ``mutants.rst``,
 ``placed.png`` shows the placement of the TAPS 5 run, and ``routed-1.0.png`` the routed layout of commit ``29b3df9`` as the
@@ -181,8 +190,8 @@ those of release 1.1 in ``breakdown-1.1.rst``. ``release-1.1.rst`` compares the 
 ``worst-paths-1.1.rst`` hold their worst paths. ``tap-count-1.2.rst`` is the count record that sets ``TAPS`` for release 1.2. ``routed-1.2.png`` shows release 1.2 (commit ``2340ae6``), ``routed-1.1.png`` release 1.1 (commit
 ``140d8c0``) and ``routed-1.0.png`` release 1.0. ``release-1.2.rst``, ``breakdown-1.2.rst`` and ``worst-paths-1.2.rst`` hold the
 record of release 1.2. ``release-1.3.rst`` holds the base of release 1.3 with its spare pool, the routing attempts and failing sign-off of its
-metal-only ECO, and the before-and-after table. ``routed.png`` now shows the ECO revision of release 1.3 (commit ``057c517``,
-not signed off) with the spare clusters framed, and ``routed-1.2.png`` release 1.2.
+metal-only ECO, and the before-and-after table. ``routed.png`` now shows the ECO revision of release 1.3 (commit ``d2585ae``)
+with the spare clusters framed, and ``routed-1.2.png`` release 1.2.
 
 .. _first-placement.rst: first-placement.rst
 .. _clock-tree.rst: clock-tree.rst

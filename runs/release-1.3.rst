@@ -128,36 +128,52 @@ of each:
      - round 2 stuck at one short against a held net; stopped.
    * - rounds with the held corner grown in the scratch session (trial)
      - 27, 17, 12 places on 20, 10, 9 nets: the places recur at the same pins; stopped.
-   * - rounds routing both nets of each place again, no clock, non-default-rule or above-M5 net (the committed stage)
-     - round 1: 78 nets, 27 places on 20 nets; round 2: 46 nets, 24 places; still running at this record, not converged.
+   * - rounds routing both nets of each place again, no clock, non-default-rule or above-M5 net (``de4fbe0``)
+     - round 1: 78 nets, 27 places on 20 nets; round 2: 46 nets, 24 places on 32 nets, nearly all new places along the
+       held nets routed again; stopped, not converging.
+   * - touched nets only, every other net's shapes held as obstructions, M2 to M5 (trial on this stage's patched DEF, then
+       ``d2585ae``)
+     - trial: 0 router violations after 7 min 51 s, ``eco_corner_check.py`` 0 places. Stage (``make eco_alarm_mask``,
+       ``d2585ae``): one round, 78 nets, 0 router violations after 6 min 18 s of detailed route, 0 corner-spacing places;
+       stage 18 min with final report and GDS. ``make route_diff``: 40 new and 38 rerouted signal nets, no clock net
+       changed, layers changed M1 to M5 and V1 to V4.
 
 The router keeps the layers' minimum spacing on one axis at these places (18 nm on M3) and leaves the other at 0 to 7 nm,
 so the corner is 18 to 19.3 nm from the held corner where the rule asks 20 nm (40 on M4). It does so only against held
 (special) wires: the base, routed with every net its own, has no such place.
 
-``signoff run signoff/tic_alarm_mask.toml --record`` on the M2-to-M5 database (``057c517``, views of that database under
-``build/views/alarm_mask``): ``SIGNOFF FAIL``, 29 passed, ``routing`` and ``drc`` failed, so no record row was kept. Its
-figures, with the project checks on the same database, all of which passed:
+On the M2-to-M5 route held as special wires (``057c517``), ``signoff run signoff/tic_alarm_mask.toml --record`` gave
+``SIGNOFF FAIL``, 29 passed, ``routing`` (27 corner-spacing places: M2 4, M3 22, M4 1) and ``drc`` (6 markers of M3.S.6)
+failed; setup +55.0 ps, hold +4.8 ps, wire 207,821 um.
 
-- setup +55.0 ps at SS (func), +5.437 ns (shift); hold +4.8 ps at FF (both modes; the aim of 8 ps is missed on the same
-  scan-input and functional endpoints as the base, ``make hold_classes``: 2 func and 3 shift endpoints, 883 hold buffers);
+On the route held as obstructions (``d2585ae``), with its views committed under ``views/`` (``make views commit_views
+REVISION=alarm_mask``), ``signoff run signoff/tic_alarm_mask.toml --record``: ``SIGNOFF PASS tic-alarm_mask: 31 passed``
+(``routing``, ``drc``, ``frozen``, ``goals`` and ``faults`` among them; the four planted mask faults fail ``bench``), and
+``runs/signoff.csv`` holds its 17 rows under ``tic-alarm_mask``. ``signoff/pending`` is empty. Figures of that run and of
+the project checks on the same database, all of which passed:
+
+- setup +54.8 ps at SS (func), +5.437 ns (shift); hold +4.7 ps at FF (both modes); ``make hold_classes``: 883 hold buffers,
+  2 func and 3 shift endpoints under the 8 ps aim (a scan input and an FFT line register, as in the base);
 - cells added, removed, resized and moved 0, nets routed again 78 (goal 78), M6 to M9 and V5 to V8 unchanged
-  (``[frozen] layers``); base layers, ports, pins, pin order and outline unchanged;
-- wire 207,821 um, power 56.0 mW (estimate), IR drop 1.82 % (estimate), port skew 21.8 ps, clock skew 41.4 ps;
-- ``make clock_tree`` 268.1 ps (estimate) and 42.6 ps, ``make check_cells`` SLVT 20.1 %, utilization 55.1 %,
-  ``make check_floorplan`` on the ECO's 6_final.odb (pool held by master and place), ``make scan_shift`` (5 chains of 748,
-  3 of 749), ``make reset_xsim`` (patched RTL and its synthesis), ``make compare_views`` (6,192 figures within 0.6 ps at
-  SS, 0.4 at TT, 0.3 at FF), ``make abutment`` (flat +515.9 ps setup at SS, +79.5 ps hold at FF, views within 1.6 ps).
+  (``[frozen] layers``); base layers, ports, pins, pin order and outline unchanged; router and DRC violations 0;
+- wire 207,778 um, power 56.0 mW (estimate), IR drop 1.82 % (estimate), port skew 21.8 ps, clock skew 41.4 ps;
+- ``make clock_tree`` 268.1 ps (estimate) and 42.6 ps; ``make check_cells`` SLVT 20.1 %, utilization 55.1 %;
+  ``make check_floorplan`` on the ECO's 6_final.odb (pool held by master and place); ``scan_shift`` (5 chains of 748, 3 of
+  749); ``reset_xsim`` (patched RTL and its synthesis); ``compare_views`` (6,192 figures within 0.6 ps at SS, 0.5 at TT,
+  0.3 at FF); ``abutment`` (flat +516.0 ps setup at SS, +79.3 ps hold at FF, views within 1.6 ps, 3.9 ps on one bit).
+  ``scan_shift``, ``reset_xsim``, ``compare_views`` and ``abutment`` ran as the Makefile's recipes, called directly beside
+  the sign-off run, because their make targets rebuild ``build/eco`` that the sign-off run was reading.
+- ``tic.lef`` is byte for byte the base's and release 1.2's.
 
-The ECO revision is therefore not signed off; ``signoff/pending`` lists its ``routing`` and ``drc`` items. Its views were not
-committed: ``views/`` holds release 1.2's, which stays the signed-off release and the hand-off. ``make handoff
-REVISION=alarm_mask`` was not run, nor ``--release`` on the ECO configuration.
+Not run on the ECO revision at this record: ``signoff run signoff/tic_alarm_mask.toml --release`` (started after the
+record), ``make handoff REVISION=alarm_mask`` and ``make signoff`` from a clean checkout (running, see below).
 
 Before and after
 ----------------
 
-Release 1.2 from ``release-1.2.rst``; the base from its record run (``dc4f99e``); the ECO from the failing sign-off run
-above. Power, IR drop and insertion delay rest on the SRAMs' typical-only views and are estimates.
+Release 1.2 from ``release-1.2.rst``; the base from its record run (``dc4f99e``); the ECO from its passing sign-off run
+with obstructions (``d2585ae``). Power, IR drop and insertion delay rest on the SRAMs' typical-only views and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +182,7 @@ above. Power, IR drop and insertion delay rest on the SRAMs' typical-only views 
    * - Figure
      - 1.2 (``84018d6``)
      - 1.3 base
-     - 1.3 ECO (not signed off)
+     - 1.3 ECO
    * - cells as placed
      - 47,757
      - 48,283 (736 spares)
@@ -182,11 +198,11 @@ above. Power, IR drop and insertion delay rest on the SRAMs' typical-only views 
    * - setup at SS (func)
      - +17.5 ps
      - +56.9 ps
-     - +55.0 ps
+     - +54.8 ps
    * - hold at FF
      - +7.3 ps
      - +5.9 ps
-     - +4.8 ps
+     - +4.7 ps
    * - insertion, skew (``make clock_tree``)
      - 265.5, 42.2 ps
      - 268.1, 42.6 ps
@@ -210,7 +226,7 @@ above. Power, IR drop and insertion delay rest on the SRAMs' typical-only views 
    * - wire length
      - 204,464 um
      - 206,509 um
-     - 207,821 um
+     - 207,778 um
    * - nets routed again
      - 
      - 
@@ -222,16 +238,17 @@ above. Power, IR drop and insertion delay rest on the SRAMs' typical-only views 
    * - run times
      - 
      - floorplan to GDS about 2 h 25 min
-     - ECO stage 18 min; sign-off 25 min
+     - ECO stage 18 min; views 20 min; sign-off 29 min
 
 ``make worst_paths REVISION=alarm_mask`` on the ``057c517`` database stopped on its own check: ``FAIL: 558 loaded drivers
 without parasitics and 0 partly without, from 6_final.spef``, so the ECO's worst paths are not recorded; the cause (the
 final report's extraction of the ECO database, or how the script matches its nets) was not looked into. The sign-off's
-``slack`` and ``parasitics`` checks, with their own extraction, passed on that database. ``routed.png`` shows that database with the 46 spare clusters framed in red and the 46 spares that
+``slack`` and ``parasitics`` checks, with their own extraction, passed on that database. ``routed.png`` shows the ``d2585ae`` database with the 46 spare clusters framed in red and the 46 spares that
 the ECO used in blue (``make spares_picture REVISION=alarm_mask``); ``routed-1.2.png`` is release 1.2.
 
 Clean checkout
 --------------
 
-``make signoff`` runs from a clone of ``4fe3b82`` with an empty ``HOME`` and an empty build folder, beside the locked limits.
-At this record its base flow had reached the timing ECO; its result is not part of this record.
+``make signoff`` runs from a clone made at ``4fe3b82`` with an empty ``HOME`` and an empty build folder, beside the locked
+limits, brought to ``d2585ae`` before its ECO stage (the commits between change no base input). At this record it had not
+ended; its result is not part of this record.

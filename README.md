@@ -7,9 +7,9 @@ receiver through a 256-point FFT. The chip places eight instances abutted west t
 table in [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of the release 1.3 ECO revision (not signed off, commit 057c517), spare clusters in red, spares used in blue](runs/routed.png)
+![Routed layout of the release 1.3 ECO revision, commit d2585ae, spare clusters in red, spares used in blue](runs/routed.png)
 
-## Release 1.3 (not signed off; release 1.2 stays the signed-off release)
+## Release 1.3 (ECO signed off with --record; --release and the hand-off not yet run)
 
 Release 1.3 puts a pool of 736 LVT spare cells (46 clusters, 92 of them scan flip-flops in the chains) into the base layers
 and adds register `ALARM_MASK` (0x0F) as a metal-only ECO on those spares (specification, sections Spare cells and Metal-only
@@ -20,23 +20,23 @@ changes; interface, Registers).
   SS, hold +5.9 ps at FF, insertion 268.1 ps (estimate), skew 42.6 ps, and every project check passes. Its views are under
   `views/base/`.
 - The ECO (`eco/alarm_mask/`, stage `make eco_alarm_mask`) uses 46 spares and touches 78 nets. Its patches pass the bench,
-  its planted faults and its mutant and coverage bars. Routed around every other wire held as it was, on M2 to M5 only
-  (`057c517`), its sign-off passes 29 checks, `frozen` among them (no cell added, removed, resized or moved, 78 nets routed
-  again, M6 to M9 and V5 to V8 unchanged), with setup +55.0 ps and hold +4.8 ps, but fails `routing` and `drc` on 27
-  corner-spacing places between the new wires and held ones. The stage now routes both nets of each such place again in
-  further rounds; that had not converged at this commit. The items are in `signoff/pending`.
-- `views/` therefore still holds release 1.2's views, `make handoff REVISION=alarm_mask` and `--release` on the ECO
-  configuration were not run, and `make signoff` (which builds and signs off both revisions) has not completed from a clean
-  checkout.
+  its planted faults and its mutant and coverage bars. It routes the 78 nets on M2 to M5 in a scratch session that holds
+  every other net's shapes as obstructions, and writes their wiring back shape for shape (`d2585ae`). `signoff run
+  signoff/tic_alarm_mask.toml --record` gives `SIGNOFF PASS` (31 checks): no cell added, removed, resized or moved, 78 nets
+  routed again, M6 to M9 and V5 to V8 unchanged, 0 DRC, setup +54.8 ps, hold +4.7 ps, and every project check passes.
+  Its views are committed under `views/` (`tic.lef` unchanged). Earlier routes of the ECO (in the database, every signal
+  net again, and around held special wires, which left 27 corner-spacing places) are recorded in the run record.
+- Not yet run: `--release` on the ECO configuration, `make handoff REVISION=alarm_mask`, and `make signoff` from a clean
+  checkout to its end. Until they pass, release 1.2 stays the signed-off release and its hand-off set the chip's.
 
 The attempts, figures and the before-and-after table are in `runs/release-1.3.rst`; what would change for the chip is in
 [doc/integration.rst](doc/integration.rst), section "Changes from release 1.2".
 
-| Target | Specification | 1.3 base | 1.3 ECO (not signed off) | Commit and run |
+| Target | Specification | 1.3 base | 1.3 ECO | Commit and run |
 | --- | --- | --- | --- | --- |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks with the release bars | `SIGNOFF FAIL`: routing, drc (27 corner-spacing places) | base `dc4f99e` `--record`, `057c517` `--release`; ECO `057c517` `--record` |
-| setup at SS | WNS >= 0 | +56.9 ps (func), +5.437 ns (shift) | +55.0 ps, +5.437 ns | same sign-off runs |
-| hold at FF | >= 0, 8 ps aimed at | +5.9 ps; 1 func and 2 shift endpoints under 8 ps | +4.8 ps; 2 func and 3 shift endpoints under 8 ps | sign-off; `make hold_classes` |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks with the release bars | `SIGNOFF PASS`, 31 checks (`--record`); `--release` not yet run | base `dc4f99e` `--record`, `057c517` `--release`; ECO `d2585ae` `--record` |
+| setup at SS | WNS >= 0 | +56.9 ps (func), +5.437 ns (shift) | +54.8 ps, +5.437 ns | same sign-off runs |
+| hold at FF | >= 0, 8 ps aimed at | +5.9 ps; 1 func and 2 shift endpoints under 8 ps | +4.7 ps; 2 func and 3 shift endpoints under 8 ps | sign-off; `make hold_classes` |
 | insertion, skew at SS | <= 350 ps, <= 80 ps | 268.1 ps (estimate), 42.6 ps | 268.1 ps (estimate), 42.6 ps | `make clock_tree` |
 | port skew | <= 50 ps | 21.7 ps | 21.8 ps | sign-off |
 | SLVT share | <= 35 % | 20.1 % | 20.1 % | `make check_cells` |
@@ -44,13 +44,13 @@ The attempts, figures and the before-and-after table are in `runs/release-1.3.rs
 | latency, throughput, spectrum | 8 cycles; 4 a cycle; 256 cycles | 8; 4.000; 256 | 8; 4.000; 256 | sign-off bench |
 | scan chains | 8, balanced by branch | 5 x 748, 3 x 749, pass | same, pass | `make scan_shift` |
 | four-state reset | no unknown output | pass | pass (patched RTL and synthesis) | `make reset_xsim` |
-| views against extracted timing | within 10 ps | within 0.6 ps | within 0.6 ps (views not committed) | `make compare_views` |
-| abutment | joint met at SS and FF | flat +515.9 / +79.5 ps, views within 1.6 ps | the same | `make abutment` |
+| views against extracted timing | within 10 ps | within 0.6 ps | within 0.6 ps | `make compare_views` |
+| abutment | joint met at SS and FF | flat +515.9 / +79.5 ps, views within 1.6 ps | flat +516.0 / +79.3 ps, views within 1.6 ps | `make abutment` |
 | outline, utilization | die within the goal | 108.432 x 151.74 um, 55.1 % | unchanged (`frozen`) | sign-off; `make check_cells` |
 | spare pool | about 1.5 %, every unit within about 15 um | 736 cells (1.5 %), within 12.7 um | 46 used, 690 left | `make check_floorplan` |
 
 Base figures come from the runs of the base at `dc4f99e` and this checkout; ECO figures from `make eco_alarm_mask` and the
-checks at `057c517`. Figures that rest on the SRAMs' typical-only views are estimates.
+checks at `d2585ae`. Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Release 1.2
 
@@ -100,8 +100,8 @@ SRAM clock pin sets) are estimates.
 
 ## State
 
-Release 1.3 is open: the ECO revision's corner-spacing places (`routing`, `drc` in `signoff/pending`), then its views,
-sign-off, `--release` and hand-off, and `make signoff` from a clean checkout. Release 1.2 is the signed-off release.
+Release 1.3 is open: `--release` on the ECO configuration, the hand-off of its ECO revision and `make signoff` from a clean
+checkout. Release 1.2 is the signed-off release until they pass.
 
 Closed for release 1.2: the specification, the reference model, the RTL at full size with its 1.1 recovery and the 1.2 tap count, the testbench
 with mutants answered,
