@@ -495,6 +495,9 @@ and its hand-off set pass, the chip's hand-off stays release 1.2's. The figures 
    * - views' mean clock arrival, SS / TT / FF
      - 233.1 / 180.4 / 149.7 ps
      - 235.4 / 181.8 / 150.6 ps
+   * - hand-off mean arrival at SS, reference pin (``make handoff REVISION=alarm_mask``)
+     - 241.2 ps, ``u_fft/u_twiddle2/partial_sum_i[9]``
+     - 243.4 ps, ``u_registers/skew[8]``
    * - views' cell area
      - 8,267.0 um\ :sup:`2`
      - 8,336.3 um\ :sup:`2`

@@ -165,8 +165,12 @@ the project checks on the same database, all of which passed:
   the sign-off run, because their make targets rebuild ``build/eco`` that the sign-off run was reading.
 - ``tic.lef`` is byte for byte the base's and release 1.2's.
 
+``scripts/handoff.py --revision alarm_mask`` (the recipe of ``make handoff REVISION=alarm_mask``, called directly for the
+same reason): ``handoff: PASS``, 10 files with their checksums, design commit ``d2585ae``; mean register clock arrival 243.4
+ps at SS in both modes, reference pin ``u_registers/skew[8]$_SDFF_PP0_/CLK``.
+
 Not run on the ECO revision at this record: ``signoff run signoff/tic_alarm_mask.toml --release`` (started after the
-record), ``make handoff REVISION=alarm_mask`` and ``make signoff`` from a clean checkout (running, see below).
+record) and ``make signoff`` from a clean checkout (running, see below).
 
 Before and after
 ----------------

@@ -9,7 +9,7 @@ table in [doc/design_review.rst](doc/design_review.rst) and the notes for chip i
 
 ![Routed layout of the release 1.3 ECO revision, commit d2585ae, spare clusters in red, spares used in blue](runs/routed.png)
 
-## Release 1.3 (ECO signed off with --record; --release and the hand-off not yet run)
+## Release 1.3 (ECO signed off with --record and handed off; --release not yet run)
 
 Release 1.3 puts a pool of 736 LVT spare cells (46 clusters, 92 of them scan flip-flops in the chains) into the base layers
 and adds register `ALARM_MASK` (0x0F) as a metal-only ECO on those spares (specification, sections Spare cells and Metal-only
@@ -26,7 +26,7 @@ changes; interface, Registers).
   routed again, M6 to M9 and V5 to V8 unchanged, 0 DRC, setup +54.8 ps, hold +4.7 ps, and every project check passes.
   Its views are committed under `views/` (`tic.lef` unchanged). Earlier routes of the ECO (in the database, every signal
   net again, and around held special wires, which left 27 corner-spacing places) are recorded in the run record.
-- Not yet run: `--release` on the ECO configuration, `make handoff REVISION=alarm_mask`, and `make signoff` from a clean
+- `make handoff REVISION=alarm_mask` passes (10 files; mean arrival 243.4 ps at SS). Not yet run: `--release` on the ECO configuration and `make signoff` from a clean
   checkout to its end. Until they pass, release 1.2 stays the signed-off release and its hand-off set the chip's.
 
 The attempts, figures and the before-and-after table are in `runs/release-1.3.rst`; what would change for the chip is in
@@ -100,7 +100,7 @@ SRAM clock pin sets) are estimates.
 
 ## State
 
-Release 1.3 is open: `--release` on the ECO configuration, the hand-off of its ECO revision and `make signoff` from a clean
+Release 1.3 is open: `--release` on the ECO configuration and `make signoff` from a clean
 checkout. Release 1.2 is the signed-off release until they pass.
 
 Closed for release 1.2: the specification, the reference model, the RTL at full size with its 1.1 recovery and the 1.2 tap count, the testbench
