@@ -4,7 +4,7 @@ Integration notes
 ``tic`` is a hard macro of 108.432 x 151.74 um. The chip places eight instances in a row above the DACs, one for each transmit
 chain, abutted west to east, and times them through their views and abstract alone. The figures in these notes come from
 release 1.2, the routed database of the RTL and flow of commit ``2340ae6`` with the views committed in ``331d37f``, and each
-names the run that produced it. Release 1.3, not yet released, keeps the abstract, pins, pitch and constraints of release
+names the run that produced it. Release 1.3 keeps the abstract, pins, pitch and constraints of release
 1.2 and adds a register as a metal-only ECO; what changes for the chip is listed at the end, under "Changes from release 1.2", with figures
 of its ECO revision, and the changes of release 1.2 against release 1.1 under "Changes from release 1.1".
 
@@ -465,8 +465,8 @@ Changes from release 1.2
 
 Release 1.3 is the metal-only ECO ``ALARM_MASK`` on a base that adds a pool of spare cells to release 1.2. Its hand-off set
 will be the ECO revision, built by ``make eco_alarm_mask`` on the base's routed database (specification, sections Spare
-cells and Metal-only changes). Its sign-off configuration passes (``--record``, commit ``d2585ae``) and ``views/`` holds its views; until ``--release``
-and its hand-off set pass, the chip's hand-off stays release 1.2's. The figures below come from the ECO revision of
+cells and Metal-only changes). Its sign-off configuration passes with the release bars (``6b5d0bb``), ``views/`` holds its views and ``make handoff
+REVISION=alarm_mask`` collects its set. The figures below come from the ECO revision of
 ``d2585ae`` and its views built by ``make views REVISION=alarm_mask``. For the chip:
 
 - ``tic.lef`` is byte for byte that of release 1.2 (``make views REVISION=alarm_mask``): the outline

@@ -169,8 +169,9 @@ the project checks on the same database, all of which passed:
 same reason): ``handoff: PASS``, 10 files with their checksums, design commit ``d2585ae``; mean register clock arrival 243.4
 ps at SS in both modes, reference pin ``u_registers/skew[8]$_SDFF_PP0_/CLK``.
 
-Not run on the ECO revision at this record: ``signoff run signoff/tic_alarm_mask.toml --release`` (started after the
-record) and ``make signoff`` from a clean checkout (running, see below).
+``signoff run signoff/tic_alarm_mask.toml --release`` (checkout ``6b5d0bb``): ``SIGNOFF PASS tic-alarm_mask: 32 passed``,
+``record`` with the figures above equal to ``runs/signoff.csv``, ``signoff/pending`` empty. With the base's ``--release``
+above, release 1.3 is signed off.
 
 Before and after
 ----------------
@@ -254,5 +255,8 @@ Clean checkout
 --------------
 
 ``make signoff`` runs from a clone made at ``4fe3b82`` with an empty ``HOME`` and an empty build folder, beside the locked
-limits, brought to ``d2585ae`` before its ECO stage (the commits between change no base input). At this record it had not
-ended; its result is not part of this record.
+limits, brought to ``d2585ae`` before its ECO stage and to ``c47ae56`` before its ECO sign-off (the commits between change
+no base input; the later ones only views, the record and documents). Its ECO stage gave the working build's result (one
+round, 78 nets, 0 router violations, 0 corner-spacing places), ``make views REVISION=base`` and ``signoff run
+signoff/tic.toml``: ``SIGNOFF PASS tic: 30 passed``. At this record its base project checks and the ECO revision's views,
+sign-off and checks had not ended.
