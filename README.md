@@ -66,7 +66,8 @@ throughput are unchanged, and the skew correction follows the closer 9-tap respo
 and `--release` on it give `SIGNOFF PASS` (29 and 30 checks). `make signoff` from a clean checkout gave `SIGNOFF PASS` with the
 recorded figures and the committed views equal, and passed every project check. The comparison with release 1.1 by unit, the
 project checks, the open items and the clean run are in `runs/release-1.2.rst`. What changes for the chip is listed in
-[doc/integration.rst](doc/integration.rst), section "Changes from release 1.1".
+[doc/integration.rst](doc/integration.rst), section "Changes from release 1.1". Since release 1.3, `views/` holds the views of the 1.3 ECO
+revision; release 1.2's stay at its commits and rebuild with `make signoff` on a checkout of `84018d6`.
 
 ## Targets and results of release 1.2
 
