@@ -245,10 +245,10 @@ estimates.
      - floorplan to GDS about 2 h 25 min
      - ECO stage 18 min; views 20 min; sign-off 29 min
 
-``make worst_paths REVISION=alarm_mask`` on the ``057c517`` database stopped on its own check: ``FAIL: 558 loaded drivers
-without parasitics and 0 partly without, from 6_final.spef``, so the ECO's worst paths are not recorded; the cause (the
-final report's extraction of the ECO database, or how the script matches its nets) was not looked into. The sign-off's
-``slack`` and ``parasitics`` checks, with their own extraction, passed on that database. ``routed.png`` shows the ``d2585ae`` database with the 46 spare clusters framed in red and the 46 spares that
+Worst paths of the ECO database (``d2585ae``) at SS and FF are in ``worst-paths-1.3.rst`` (``make worst_paths
+REVISION=alarm_mask``): setup +54.78 ps (``u_update/state[2]`` to ``u_update/value[0]``), hold +4.69 ps (``scan_in[6]`` to
+``u_registers/windows_count[9]``), as the sign-off gives. Its first run stopped on its own parasitics check, which counted
+the spare cells' open outputs (558) as loaded drivers; the check now passes over outputs on no net. ``routed.png`` shows the ``d2585ae`` database with the 46 spare clusters framed in red and the 46 spares that
 the ECO used in blue (``make spares_picture REVISION=alarm_mask``); ``routed-1.2.png`` is release 1.2.
 
 Clean checkout

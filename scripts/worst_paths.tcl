@@ -58,7 +58,8 @@ set sta_gated_clock_checks_enabled 1
 read_parasitics $spef $divider
 
 # Parasitics that name other nets than the database's leave nets bare. The SRAMs' unused
-# outputs drive nothing and are the only drivers allowed without parasitics.
+# outputs and the spare cells' open outputs drive nothing and are the only drivers allowed
+# without parasitics.
 tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -72,7 +73,11 @@ foreach line [split $annotation \n] {
         continue
     }
     set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"
+    # An output on no net (a spare cell's) drives nothing.
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    if {$iterm eq "NULL"
         || [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
         incr bare
     }
