@@ -190,7 +190,7 @@ those of release 1.1 in ``breakdown-1.1.rst``. ``release-1.1.rst`` compares the 
 ``worst-paths-1.1.rst`` hold their worst paths. ``tap-count-1.2.rst`` is the count record that sets ``TAPS`` for release 1.2. ``routed-1.2.png`` shows release 1.2 (commit ``2340ae6``), ``routed-1.1.png`` release 1.1 (commit
 ``140d8c0``) and ``routed-1.0.png`` release 1.0. ``release-1.2.rst``, ``breakdown-1.2.rst`` and ``worst-paths-1.2.rst`` hold the
 record of release 1.2. ``release-1.3.rst`` holds the base of release 1.3 with its spare pool, the routing attempts and failing sign-off of its
-metal-only ECO, and the before-and-after table. ``routed.png`` now shows the ECO revision of release 1.3 (commit ``d2585ae``)
+metal-only ECO, and the before-and-after table; ``worst-paths-1.3.rst`` holds the worst paths of its ECO revision. ``routed.png`` now shows the ECO revision of release 1.3 (commit ``d2585ae``)
 with the spare clusters framed, and ``routed-1.2.png`` release 1.2.
 
 .. _first-placement.rst: first-placement.rst
