@@ -258,5 +258,9 @@ Clean checkout
 limits, brought to ``d2585ae`` before its ECO stage and to ``c47ae56`` before its ECO sign-off (the commits between change
 no base input; the later ones only views, the record and documents). Its ECO stage gave the working build's result (one
 round, 78 nets, 0 router violations, 0 corner-spacing places), ``make views REVISION=base`` and ``signoff run
-signoff/tic.toml``: ``SIGNOFF PASS tic: 30 passed``. At this record its base project checks and the ECO revision's views,
-sign-off and checks had not ended.
+signoff/tic.toml``: ``SIGNOFF PASS tic: 30 passed``, and every base project check passed (``compare_views``,
+``scan_shift``, ``reset_xsim``, ``clock_tree``, ``check_cells``, ``hold_classes`` with 883 hold buffers, ``check_floorplan``,
+``abutment``). For the ECO revision, the sub-make read the Makefile of the later checkout, whose ECO stamp also covers
+``scripts/eco_corner_check.py``, so it ran the ECO stage again (as it should on a changed input list); its views,
+sign-off and checks had not ended when this session closed, so ``make signoff`` from a clean checkout has not been seen to
+end for release 1.3.

@@ -29,8 +29,8 @@ changes; interface, Registers).
 - `signoff run signoff/tic_alarm_mask.toml --release` gives `SIGNOFF PASS` (32 checks, the record among them) with an empty
   `signoff/pending`, as does `--release` on the base, and `make handoff REVISION=alarm_mask` passes (10 files; mean arrival
   243.4 ps at SS). Release 1.3 is therefore signed off, and its hand-off set is the ECO revision's. `make signoff` from a
-  clean checkout had built both revisions and passed the base's sign-off (`SIGNOFF PASS`, 30 checks) when this was
-  written; its end is recorded in `runs/release-1.3.rst` if it came in time.
+  clean checkout built both revisions and passed the base's sign-off (`SIGNOFF PASS`, 30 checks) and every base project
+  check; its ECO part had not ended when this was written (`runs/release-1.3.rst`, section Clean checkout).
 
 The attempts, figures and the before-and-after table are in `runs/release-1.3.rst`; what would change for the chip is in
 [doc/integration.rst](doc/integration.rst), section "Changes from release 1.2".
