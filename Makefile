@@ -7,18 +7,13 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 STAMPS = $(FLOW_WORK)/stamps
 BASE_RESULTS = $(FLOW_WORK)/results/asap7/tic/base
 
-# The checks below the flow judge one revision of the routed design: the base, or the base
-# with the metal-only ECO (alarm_mask), which is the hand-off.
+# The checks below the flow judge the routed design of the flow variant REVISION.
 REVISION ?= base
 RESULTS = $(FLOW_WORK)/results/asap7/tic/$(REVISION)
 REPORTS = $(FLOW_WORK)/reports/asap7/tic/$(REVISION)
-REVISION_DONE_base = $(STAMPS)/final.done
-REVISION_DONE_alarm_mask = $(STAMPS)/eco_alarm_mask.done
-REVISION_DONE = $(REVISION_DONE_$(REVISION))
-COMMITTED_VIEWS_base = views/base
-COMMITTED_VIEWS_alarm_mask = views
-SIGNOFF_CONFIG_base = signoff/tic.toml
-SIGNOFF_CONFIG_alarm_mask = signoff/tic_alarm_mask.toml
+REVISION_DONE = $(STAMPS)/final.done
+COMMITTED_VIEWS = views
+SIGNOFF_CONFIG = signoff/tic.toml
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can change it.
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which SDFH replaces.
@@ -38,7 +33,7 @@ CTS_INPUTS = flow/cts.mk flow/clock_common.tcl flow/clock_trunk.tcl flow/post_ct
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl
 
-.PHONY: revision_signoff synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree insertion_figures check_cells hold_classes breakdown worst_paths views compare_views compare_views_fault commit_views abutment handoff function picture routed_picture spares_picture early check_floorplan check_floorplan_fault timing clean_flow FORCE
+.PHONY: bench_sources revision_signoff synth floorplan global_place place cts grt route eco final ci signoff scan_shift reset_xsim clock_tree insertion_figures check_cells hold_classes breakdown worst_paths views compare_views compare_views_fault commit_views abutment handoff function picture routed_picture spares_picture early check_floorplan check_floorplan_fault timing clean_flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -134,74 +129,13 @@ $(STAMPS)/final.done: $(STAMPS)/eco.done
 	$(ORFS) do-gds
 	touch $@
 
-# metal-only ECO: the alarm mask
-# The base's RTL, bench, model and vectors are copied under build/eco and patched there, so
-# that rtl/, tb/, model/ and tests/cases/ stay frozen.
-ECO = alarm_mask
-ECO_SOURCES = $(CURDIR)/build/eco/$(ECO)
-ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_RTL_FILES = $(patsubst $(CURDIR)/rtl/%,$(ECO_SOURCES)/rtl/%,$(RTL_FILES))
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/tic/$(ECO)
-ORFS_ECO = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO) \
-	TIC_ROOT=$(CURDIR) TIC_RTL_FILES="$(ECO_RTL_FILES)" \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
-
-.PHONY: eco_sources eco_synth eco_$(ECO) eco_final route_diff route_diff_fault
-eco_sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r design.json rtl tb model tests $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do \
-		patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCES) < $$patch || exit 1; \
-	done
-
-$(STAMPS)/eco_synth.sum: eco_sources
-	@mkdir -p $(STAMPS)
-	@{ cat $(ECO_RTL_FILES) flow/config.mk flow/synth.mk flow/synth.tcl flow/tic_func.sdc; echo '$(DONT_USE_CELLS)'; } \
-		| sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# the patched RTL's synthesis, which the ECO's equivalence check compares against
-$(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.sum
-	$(ORFS_ECO) clean_synth
-	$(ORFS_ECO) synth
-	touch $@
-
-$(STAMPS)/eco_$(ECO).sum: FORCE
-	@mkdir -p $(STAMPS)
-	@cat eco/$(ECO)/eco.tcl eco/$(ECO)/eco_route.tcl scripts/eco_held_shapes.py scripts/eco_held_route.tcl \
-		scripts/eco_splice_wiring.tcl scripts/eco_corner_check.py | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# the ECO on the base's routed database, then its final report, netlist and GDS
-$(STAMPS)/eco_$(ECO).done: $(STAMPS)/final.done $(STAMPS)/eco_synth.done $(STAMPS)/eco_$(ECO).sum
-	rm -f $@
-	mkdir -p $(ECO_RESULTS)
-	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/7_0_base.odb
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/7_0_base.sdc
-	cp $(BASE_RESULTS)/6_final.spef $(ECO_RESULTS)/7_0_base.spef
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/$(ECO)/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	$(ORFS_ECO) do-6_report do-gds
-	touch $@
-
-# nets that the ECO routed again, against the base, with the clock nets held as routed
-route_diff: $(STAMPS)/eco_$(ECO).done
-	$(PYTHON) scripts/route_diff.py $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
-		--out $(FLOW_WORK)/route_diff_$(ECO).txt --clock-changes 0
-
-# the same on an ECO whose first clock net has one point moved, which must fail
-route_diff_fault: $(STAMPS)/eco_$(ECO).done
-	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); start = text.index('(', text.index('ROUTED', \
-		text.index('+ USE CLOCK'))); open(sys.argv[2], 'w').write(text[:start] + '( 1 ' + text[start + 1:])" \
-		$(ECO_RESULTS)/6_final.def $(FLOW_WORK)/route_diff_fault.def
-	! $(PYTHON) scripts/route_diff.py $(BASE_RESULTS)/6_final.def $(FLOW_WORK)/route_diff_fault.def --clock-changes 0 \
-		> $(FLOW_WORK)/route_diff_fault.log
-	grep -q '^FAIL: .* clock nets changed their wires' $(FLOW_WORK)/route_diff_fault.log
-
-eco_synth: $(STAMPS)/eco_synth.done
-eco_$(ECO): $(STAMPS)/eco_$(ECO).done
-eco_final: $(STAMPS)/eco_$(ECO).done
+# the project's bench: the locked bench with the project's tests patched in, under build/bench
+BENCH_SOURCES = $(CURDIR)/build/bench
+bench_sources:
+	rm -rf $(BENCH_SOURCES)
+	mkdir -p $(BENCH_SOURCES)
+	cp -r tb $(BENCH_SOURCES)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(BENCH_SOURCES) < tb/tic_tb.patch
 
 # worst paths at the slow corner and the cell count of a stage (3_place by default, or 4_cts)
 TIMING_STAGE ?= 3_place
@@ -241,9 +175,8 @@ function:
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
+	$(MAKE) bench_sources
 	signoff run signoff/tic.toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_OUT)/ci-function
-	$(MAKE) eco_sources
-	signoff run signoff/tic_alarm_mask.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci-function-$(ECO)
 
 ci: function
 	$(MAKE) place
@@ -257,13 +190,9 @@ CHECKS = $(CURDIR)/build/checks
 scan_shift: $(REVISION_DONE)
 	$(PYTHON) scripts/scan_shift.py $(RESULTS)/6_final.v --out $(CHECKS)/$(REVISION)/scan_shift
 
-REVISION_SYNTH_base = $(STAMPS)/synth.done
-REVISION_SYNTH_alarm_mask = $(STAMPS)/eco_synth.done
-REVISION_ROOT_base = $(CURDIR)
-REVISION_ROOT_alarm_mask = $(CURDIR)/build/eco/alarm_mask
-reset_xsim: $(REVISION_SYNTH_$(REVISION))
-	$(PYTHON) scripts/reset_xsim.py --root $(REVISION_ROOT_$(REVISION)) --out $(CHECKS)/$(REVISION)/reset_rtl
-	$(PYTHON) scripts/reset_xsim.py --root $(REVISION_ROOT_$(REVISION)) --netlist $(RESULTS)/1_2_yosys.v \
+reset_xsim: $(STAMPS)/synth.done
+	$(PYTHON) scripts/reset_xsim.py --root $(CURDIR) --out $(CHECKS)/$(REVISION)/reset_rtl
+	$(PYTHON) scripts/reset_xsim.py --root $(CURDIR) --netlist $(RESULTS)/1_2_yosys.v \
 		--out $(CHECKS)/$(REVISION)/reset_synth
 
 # insertion delay and skew at SS, from the routed database and its parasitics
@@ -277,7 +206,7 @@ clock_tree:
 INSERTION ?= $(CURDIR)/build/insertion
 INSERTION_ODB ?= $(RESULTS)/6_final.odb
 INSERTION_SPEF ?= $(RESULTS)/6_final.spef
-INSERTION_VIEWS ?= $(CURDIR)/$(COMMITTED_VIEWS_$(REVISION))
+INSERTION_VIEWS ?= $(CURDIR)/$(COMMITTED_VIEWS)
 insertion_figures:
 	for corner in SS TT FF; do \
 		$(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/insertion_figures.tcl RUN_LOG_NAME_STEM=insertion_$$corner \
@@ -324,21 +253,20 @@ worst_paths:
 		TIC_PATHS_ODB=$(PATHS_ODB) TIC_PATHS_SPEF=$(PATHS_SPEF_FF) TIC_PATHS_CORNER=FF TIC_PATHS_OUT=$(WORST_PATHS)
 	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS) --out $(WORST_PATHS)/worst_paths.rst
 
-# The whole sign-off of both revisions, each followed by the project's own checks on it, then
-# the hand-off set of the ECO revision. Every step runs even when an earlier one fails, and
-# the target fails if any did. The views come first, because the sign-off holds the committed
-# ones equal to them.
-signoff: $(STAMPS)/final.done $(STAMPS)/eco_alarm_mask.done
+# The whole sign-off, followed by the project's own checks and the hand-off set. Every step
+# runs even when an earlier one fails, and the target fails if any did. The views come first,
+# because the sign-off holds the committed ones equal to them.
+signoff: $(STAMPS)/final.done
 	status=0; \
-	$(MAKE) revision_signoff REVISION=base || status=1; \
-	$(MAKE) revision_signoff REVISION=alarm_mask || status=1; \
-	$(MAKE) handoff REVISION=alarm_mask || status=1; \
+	$(MAKE) bench_sources || status=1; \
+	$(MAKE) revision_signoff || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 revision_signoff: $(REVISION_DONE)
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run $(SIGNOFF_CONFIG_$(REVISION)) -j 4 --out $(SIGNOFF_OUT)/$(REVISION) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/$(REVISION) || status=1; \
 	$(MAKE) compare_views || status=1; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) reset_xsim || status=1; \
@@ -347,7 +275,6 @@ revision_signoff: $(REVISION_DONE)
 	$(MAKE) hold_classes || status=1; \
 	$(MAKE) check_floorplan PLACED_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) abutment || status=1; \
-	$(if $(filter-out base,$(REVISION)),$(MAKE) route_diff || status=1;) \
 	exit $$status
 
 # timing views at SS, TT and FF, one session a corner, side by side, and the abstract
@@ -372,10 +299,9 @@ $(STAMPS)/views_$(REVISION).done: $(REVISION_DONE) $(STAMPS)/views.sum
 	tail -n 3 $(FLOW_WORK)/views_$(REVISION)_*.log; test $$status = 0
 	touch $@
 
-# the views as committed, the base's under views/base and the hand-off's under views/
+# the views as committed under views/
 commit_views: views
-	mkdir -p $(COMMITTED_VIEWS_$(REVISION))
-	cp $(VIEWS)/tic_SS.lib $(VIEWS)/tic_TT.lib $(VIEWS)/tic_FF.lib $(VIEWS)/tic.lef $(COMMITTED_VIEWS_$(REVISION))/
+	cp $(VIEWS)/tic_SS.lib $(VIEWS)/tic_TT.lib $(VIEWS)/tic_FF.lib $(VIEWS)/tic.lef $(COMMITTED_VIEWS)/
 
 # every port arc of the views against flat timing of the routed block, within 10 ps
 compare_views: views
@@ -396,7 +322,7 @@ abutment: views
 # hand-off set: files, constraints written by the timer, pin order and checksums. It fails on a
 # missing file or one older than the design, and runs no stage of the flow: run make views first.
 HANDOFF ?= $(CURDIR)/build/handoff
-handoff: $(foreach stage,synth floorplan place cts route eco,$(STAMPS)/$(stage).sum) $(if $(filter-out base,$(REVISION)),$(STAMPS)/eco_synth.sum $(STAMPS)/eco_$(REVISION).sum)
+handoff: $(foreach stage,synth floorplan place cts route eco,$(STAMPS)/$(stage).sum)
 	$(PYTHON) scripts/handoff.py --results $(RESULTS) --stamps $(STAMPS) --views $(VIEWS) --out $(HANDOFF) --revision $(REVISION) \
 		--work $(CURDIR)/build/handoff_work --flow-home $(FLOW_HOME) --threads 2
 
@@ -405,11 +331,10 @@ ROUTED_PICTURE ?= $(FLOW_WORK)/routed.png
 routed_picture: $(REVISION_DONE)
 	convert $(REPORTS)/final_routing.webp.png -resize 420x -colors 64 $(ROUTED_PICTURE)
 
-# the routed layout with the spare clusters framed in red and the spares that the ECO used in blue
+# the routed layout with the spare clusters framed in red
 SPARES_PICTURE ?= $(FLOW_WORK)/routed_spares_$(REVISION).png
 spares_picture: $(REVISION_DONE)
-	$(PYTHON) scripts/spare_marks.py $(BASE_RESULTS)/spares.txt --out $(FLOW_WORK)/spare_marks_$(REVISION).txt \
-		$(if $(filter-out base,$(REVISION)),--eco-log $(FLOW_WORK)/logs/asap7/tic/$(REVISION)/7_eco.log)
+	$(PYTHON) scripts/spare_marks.py $(BASE_RESULTS)/spares.txt --out $(FLOW_WORK)/spare_marks_$(REVISION).txt
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(RESULTS)/6_final.def \
 		-rd lefs=$(subst $(space),$(comma),$(strip $(PICTURE_LEFS))) -rd png=$(FLOW_WORK)/spares_full.png \
 		-rd marks=$(FLOW_WORK)/spare_marks_$(REVISION).txt

@@ -40,8 +40,8 @@
   "bench": {
     "top": "tic_tb",
     "files": [
-      "tb/tic_tb_chain.sv",
-      "tb/tic_tb.sv"
+      "build/bench/tb/tic_tb_chain.sv",
+      "build/bench/tb/tic_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -59,7 +59,8 @@
       "+test=classify",
       "+test=adapt",
       "+test=adapt +case=limits",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=alarm_mask"
     ]
   },
   "spec": "doc/specification.rst",

@@ -305,6 +305,7 @@ COEFFICIENT_RESET = [1024] * 4 + [0] * 4 + [0] * 4
 COEFFICIENT_ADDRESS = 0x20
 CONTROL, WINDOW, STEP_GAIN, THRESHOLD_LOW, THRESHOLD_HIGH = 0x01, 0x02, 0x03, 0x06, 0x07
 OBS_CENTRE, LOOP_DELAY, ALARM = 0x08, 0x09, 0x0A
+ALARM_MASK = 0x0F
 
 
 def window_fields(word):
@@ -571,6 +572,7 @@ class Engine:
             self.registers.update(registers)
         self.base = list(COEFFICIENT_RESET if coefficients is None else coefficients)
         self.alarm = 0
+        self.mask = 0
         self.phase = "idle"
         self.index = 0
         self.perturbation = 0
@@ -614,11 +616,14 @@ class Engine:
     def enabled(self):
         return bool(self.registers[CONTROL] & 1)
 
+    def unmasked(self):
+        return self.alarm & ~self.mask & 15
+
     def paused(self):
-        return self.enabled() and self.alarm != 0
+        return self.enabled() and self.unmasked() != 0
 
     def running(self):
-        return self.enabled() and self.alarm == 0 and self.phase != "idle"
+        return self.enabled() and self.unmasked() == 0 and self.phase != "idle"
 
     def status(self):
         word = int(self.map_valid) | (self.map_copy << 1)
@@ -634,6 +639,8 @@ class Engine:
             return 0x5410 | self.instance
         if address == ALARM:
             return self.alarm
+        if address == ALARM_MASK:
+            return self.mask
         if address == 0x0B:
             return self.status()
         if address == 0x0D:
@@ -736,25 +743,39 @@ class Engine:
                 self.changes = [0, 0, 0]
                 self.phase = "classify"
                 self.index = 0
-                if self.alarm == 0:
+                if self.unmasked() == 0:
                     self.begin(frame, "classify")
                 return True
             return False
         if address == ALARM:
-            was = self.alarm
+            was = self.unmasked()
             self.alarm &= ~value & 15
-            if was and not self.alarm and self.enabled() and self.phase != "idle":
+            if was and not self.unmasked() and self.enabled() and self.phase != "idle":
                 self.resume(frame)
                 return True
+            return False
+        if address == ALARM_MASK:
+            was = self.unmasked()
+            self.mask = value & 15
+            if was and not self.unmasked() and self.enabled() and self.phase != "idle":
+                self.resume(frame)
+                return True
+            if not was and self.unmasked():
+                return self.abandon(frame)
             return False
         if address in self.registers or address == 0x0C:
             self.registers[address] = value
         return False
 
     def raise_alarm(self, frame, bits):
-        was = self.alarm
+        was = self.unmasked()
         self.alarm |= bits & 15
-        if was or not self.alarm or not self.enabled() or self.phase == "idle":
+        if was or not self.unmasked():
+            return False
+        return self.abandon(frame)
+
+    def abandon(self, frame):
+        if not self.enabled() or self.phase == "idle":
             return False
         if self.phase == "minus":
             self.phase = "plus"

@@ -88,6 +88,9 @@ module tic #(
     wire [63:0] base_offset;
     wire [39:0] base_skew;
     wire coefficient_written;
+    wire engine_overwritten;
+    wire reader_grant;
+    wire packet_read_now;
     wire memory_read;
     wire memory_map;
     wire [7:0] memory_address;
@@ -211,6 +214,7 @@ module tic #(
         .base_offset(base_offset),
         .base_skew(base_skew),
         .coefficient_written(coefficient_written),
+        .engine_overwritten(engine_overwritten),
         .memory_read(memory_read),
         .memory_map(memory_map),
         .memory_address(memory_address),
@@ -294,7 +298,9 @@ module tic #(
         .classify_read(classify_read),
         .classify_address(classify_address),
         .bank_data(bank_data),
+        .reader_grant(reader_grant),
         .memory_read(memory_read),
+        .packet_read_now(packet_read_now),
         .memory_map(memory_map),
         .memory_address(memory_address),
         .map_data(map_data),
@@ -317,7 +323,8 @@ module tic #(
         .engine_read(engine_read),
         .engine_address(engine_address),
         .map_data(map_data),
-        .memory_read(memory_read),
+        .reader_grant(reader_grant),
+        .packet_read_now(packet_read_now),
         .memory_map(memory_map),
         .memory_address(memory_address),
         .status_map_valid(status_map_valid),
@@ -341,13 +348,14 @@ module tic #(
         .base_offset(base_offset),
         .base_skew(base_skew),
         .coefficient_written(coefficient_written),
+        .engine_overwritten(engine_overwritten),
         .restart(restart),
         .window_current(window_current),
         .power_k(power_k),
         .power_settle(power_settle),
         .engine_read(engine_read),
         .engine_address(engine_address),
-        .memory_read(memory_read),
+        .reader_grant(reader_grant),
         .bank_data(bank_data),
         .map_data(map_data),
         .classify_start(classify_start),

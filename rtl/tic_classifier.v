@@ -15,7 +15,8 @@ module tic_classifier (
     input [6:0] engine_address,
     output reg [7:0] map_data,
 
-    input memory_read,
+    input reader_grant,
+    input packet_read_now,
     input memory_map,
     input [7:0] memory_address,
 
@@ -33,8 +34,8 @@ module tic_classifier (
     reg [6:0] index_plus;
     reg [6:0] index_minus;
 
-    // any packet read holds the reads back as well, which bounds the queue below
-    wire issue = classify_read & ~memory_read;
+    // a served packet read holds the reads back as well, which bounds the queue below
+    wire issue = classify_read & reader_grant;
     wire issue_last = issue_count == 7'd127;
 
     assign classify_address = {index[0], index[1], index[2], index[3], index[4], index[5], index[6]};
@@ -193,7 +194,7 @@ module tic_classifier (
     wire [12:0] second_item = {index2, current_entry};
     wire [1:0] tail_next = tail + 2'd1;
 
-    wire packet_map_read = memory_read & memory_map;
+    wire packet_map_read = packet_read_now & memory_map;
     wire map_write = (count != 3'd0) & ~packet_map_read;
     wire [2:0] push_count = {2'd0, push_current} + {2'd0, push_held};
 
@@ -258,7 +259,7 @@ module tic_classifier (
     end
 
     // image map port, a packet read takes the cycle
-    wire engine_map_read = engine_read & ~memory_read;
+    wire engine_map_read = engine_read & reader_grant;
     wire [6:0] write_word = {
         queue_head[6], queue_head[7], queue_head[8], queue_head[9], queue_head[10], queue_head[11], queue_head[12]
     };

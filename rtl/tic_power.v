@@ -17,8 +17,10 @@ module tic_power (
     input classify_read,
     input [6:0] classify_address,
     output reg [63:0] bank_data,
+    output reader_grant,
 
     input memory_read,
+    output packet_read_now,
     input memory_map,
     // verilator lint_off UNUSEDSIGNAL
     input [7:0] memory_address,
@@ -293,11 +295,35 @@ module tic_power (
         end
     end
 
-    // completed bank reads, a packet read takes the cycle
-    wire packet_bank_read = memory_read & ~memory_map;
-    wire engine_bank_read = engine_read & ~memory_read;
-    wire classify_bank_read = classify_read & ~memory_read;
-    wire reader_read = packet_bank_read | engine_bank_read | classify_bank_read;
+    // The engine and the classifier keep the bank of the window that started them, because packet reads can stretch
+    // their 128 reads past the next completion. They read in word order at least every other cycle, and the power stage
+    // writes that bank again only from that completion on, in the same order and at most every other cycle.
+    reg reader_bank;
+
+    always @(posedge clk) begin
+        if (reset)
+            reader_bank <= 1'b0;
+        else if (window_current & ~engine_read & ~classify_read)
+            reader_bank <= completed_bank;
+    end
+
+    // The power stage takes the reader's bank first. A packet read takes the next free cycle, and waits one cycle
+    // when it meets a read of the engine or the classifier, so that either gets at least every other cycle.
+    reg packet_waiting;
+    wire reader_request = engine_read | classify_read;
+    wire power_on_reader = (read_now & (read_bank == reader_bank)) | (write_now & (write_bank == reader_bank));
+
+    assign reader_grant = reader_request & ~power_on_reader & ~packet_waiting;
+    assign packet_read_now = packet_waiting | (memory_read & ~reader_grant);
+
+    always @(posedge clk) begin
+        if (reset)
+            packet_waiting <= 1'b0;
+        else
+            packet_waiting <= memory_read & reader_grant;
+    end
+
+    wire packet_bank_read = packet_read_now & ~memory_map;
     reg [6:0] reader_address;
 
     always @(*) begin
@@ -314,8 +340,8 @@ module tic_power (
     wire bank1_accumulate_read = read_now & read_bank;
     wire bank0_write = write_now & ~write_bank;
     wire bank1_write = write_now & write_bank;
-    wire bank0_reader = reader_read & ~completed_bank;
-    wire bank1_reader = reader_read & completed_bank;
+    wire bank0_reader = (packet_bank_read & ~completed_bank) | (reader_grant & ~reader_bank);
+    wire bank1_reader = (packet_bank_read & completed_bank) | (reader_grant & reader_bank);
     reg [6:0] bank0_address;
     reg [6:0] bank1_address;
 
@@ -362,14 +388,14 @@ module tic_power (
     );
 
     // read data, registered next to the macros and valid two cycles after the request
-    reg reader_bank;
+    reg data_bank;
     reg packet_read1;
     reg packet_map1;
     reg packet_map2;
 
     always @(posedge clk) begin
-        reader_bank <= completed_bank;
-        bank_data <= reader_bank ? bank1_read_data : bank0_read_data;
+        data_bank <= packet_bank_read ? completed_bank : reader_bank;
+        bank_data <= data_bank ? bank1_read_data : bank0_read_data;
         packet_map1 <= memory_map;
         packet_map2 <= packet_map1;
     end
@@ -379,7 +405,7 @@ module tic_power (
             packet_read1 <= 1'b0;
             memory_data_valid <= 1'b0;
         end else begin
-            packet_read1 <= memory_read;
+            packet_read1 <= packet_read_now;
             memory_data_valid <= packet_read1;
         end
     end

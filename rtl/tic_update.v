@@ -16,6 +16,7 @@ module tic_update (
     input [63:0] base_offset,
     input [39:0] base_skew,
     input coefficient_written,
+    input engine_overwritten,
 
     input restart,
     input window_current,
@@ -24,7 +25,7 @@ module tic_update (
 
     output reg engine_read,
     output reg [6:0] engine_address,
-    input memory_read,
+    input reader_grant,
     input [63:0] bank_data,
     // verilator lint_off UNUSEDSIGNAL
     input [7:0] map_data,
@@ -134,7 +135,7 @@ module tic_update (
     reg [40:0] accumulator;
     reg [6:0] accumulate_count;
 
-    wire issue = engine_read & ~memory_read;
+    wire issue = engine_read & reader_grant;
     wire select_low = type_offset ? map_data[2] : map_data[1];
     wire select_high = type_offset ? map_data[6] : map_data[5];
     wire [32:0] power_low = select_low ? {1'b0, bank_data[31:0]} : 33'd0;
@@ -258,7 +259,8 @@ module tic_update (
     wire [19:0] total_gain = round_sum_gain + {18'd0, residue_gain};
     wire [19:0] total_offset = round_sum_offset + {18'd0, residue_offset};
     wire [19:0] total_skew = round_sum_skew + {18'd0, residue_skew};
-    wire kept = base_value[15:0] == value;
+    reg overwritten;
+    wire kept = ~overwritten;
 
     // abandonment
     wire abandonable = (state == STATE_START) | (state == STATE_APPLY) | (state == STATE_WAIT_RESTART)
@@ -472,8 +474,11 @@ module tic_update (
 
     // working copies and values
     always @(posedge clk) begin
-        if (state == STATE_START || state == STATE_READ_BACK || state == STATE_MEAN)
+        if (state == STATE_START || state == STATE_MEAN)
             base_value <= base_selected;
+
+        if (state == STATE_WRITE)
+            overwritten <= engine_overwritten;
 
         if (state == STATE_START) begin
             k_copy <= window_k;

@@ -38,9 +38,30 @@ stage = "layout"
 reason = "scan flip-flops and chains are added by the flow after synthesis"
 
 [[rebuilt]]
-committed = "views/base/tic_*.lib"
+committed = "views/tic_*.lib"
 built = "build/views/base/tic_*.lib"
 
 [[rebuilt]]
-committed = "views/base/tic.lef"
+committed = "views/tic.lef"
 built = "build/views/base/tic.lef"
+
+# faults planted in the RTL, which the project's bench must catch
+[[fault]]
+patch = "tests/cases/faults/mask_ignored.patch"
+build = "make bench_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bit_inverted.patch"
+build = "make bench_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/readback_stuck.patch"
+build = "make bench_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/strobe_address.patch"
+build = "make bench_sources"
+fails = "bench"

@@ -428,3 +428,19 @@ def test_plant_gain_error_makes_an_image_that_correction_removes():
 
     corrected = [round(1024 * 65536 / (65536 + error)) for error in errors]
     assert image_power([1024] * 4) > 100 * max(image_power(corrected), 1)
+
+
+def test_masked_alarm_sets_its_bit_and_leaves_the_engine_running():
+    engine = model.Engine(registers={model.CONTROL: 1, model.LOOP_DELAY: 16})
+    engine.phase = "plus"
+    engine.write(0, model.ALARM_MASK, 0xFFF4)
+    assert engine.register(model.ALARM_MASK) == 0x4
+    assert not engine.raise_alarm(1, 0x4)
+    assert engine.register(model.ALARM) == 0x4
+    assert engine.running() and not engine.paused()
+    assert engine.raise_alarm(2, 0x1)
+    assert engine.paused()
+    assert engine.write(3, model.ALARM_MASK, 0x5)
+    assert engine.running()
+    assert engine.write(4, model.ALARM_MASK, 0x0)
+    assert engine.paused() and engine.status() & 0x8
