@@ -53,7 +53,7 @@ change (sections Sum, rounding and saturation, Transmit pipeline, Floorplan and 
      - About 2,000 FFT registers behind one small gate from synthesis arrive 100 to 150 ps after the free registers and beyond 350 ps.
      - high
      - Gates of drive 4 at the first branch level, enables replicated a branch, data enables below 32 registers, a 300 ps budget.
-     - clock script on the routed design (not yet run)
+     - ``make clock_tree`` on the routed design
    * - DR-7
      - Instance 3 is reset after a header for instance 5 has passed and released inside the next packet, so instance 5 completes the
        first packet with the second one's tail.

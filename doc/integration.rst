@@ -60,7 +60,9 @@ repeat every 0.432 um (8 sites, 9 tracks), and the north and south pins of all e
 Every ``west_*`` pin meets the ``east_*`` pin of its west neighbour on the same M4 track, so the observation bus, the packet
 stream and the frame strobe pass from instance to instance with no wire between them. Each instance registers the bus once,
 so instance ``n`` (counted from the west, from 0) sees the observation receiver's sample ``n`` cycles after the westmost one. The
-chip drives the ``west_*`` inputs of the westmost instance and may leave the ``east_*`` outputs of the eastmost one open.
+chip drives the ``west_*`` inputs of the westmost instance. Read data and acknowledgements leave only on ``east_pkt_*``, so the
+eastmost instance's ``east_pkt_data``, ``east_pkt_start``, ``east_pkt_end`` and ``east_pkt_valid`` must return to the packet
+master. Only ``east_obs_data``, ``east_obs_valid``, ``east_obs_chain`` and ``east_frame`` may be left open.
 
 Each instance's ``instance_id`` is strapped to its chain number. Packets address instances by this number, and the observation
 receiver's chain select must use the same numbering.

@@ -123,7 +123,8 @@ pins in cycle ``c`` is *sampled at edge c* by its register. An output in cycle `
 Every ``west_*`` input passes through exactly one register to its ``east_*`` partner, so an instance delays the bus by one cycle.
 The observation bus and the frame strobe are forwarded unchanged. The packet stream is forwarded with the changes that
 `Packets`_ describes. Each ``west_*`` pin and its ``east_*`` partner sit at the same offset on the same layer (M4), so that eight
-instances abut into one bus.
+instances abut into one bus. In a cycle in which ``east_obs_valid`` is 0, ``east_obs_data`` and ``east_obs_chain`` are free, and
+in a cycle in which ``east_pkt_valid`` is 0, so are ``east_pkt_data``, ``east_pkt_start`` and ``east_pkt_end``.
 
 Transmit path
 -------------
@@ -152,7 +153,8 @@ the order they arrive.
 - A frame is complete after its 256th sample. The next sample of this chain must carry ``west_frame`` to start the next frame.
   If it does not, or if a chain change arrives first, the frame that follows the complete frame is taken as broken.
 - When the frame that follows a complete frame breaks, the FFT advances on zero input, one step a cycle, until the complete
-  frame's last bin has left, and ignores the bus meanwhile. A flagged sample during this drain starts nothing.
+  frame's last bin has left, and ignores the bus meanwhile. The flagged sample that breaks such a frame starts nothing, and
+  neither does a flagged sample during the drain.
 - A broken frame that follows no complete frame (for example the first frame after reset) is simply abandoned without a drain.
   If a flagged sample broke it, that sample starts the next frame.
 - After reset and after a drain, the first flagged sample of this chain starts a frame, and the output frame that leaves during
@@ -335,19 +337,21 @@ is written. Address 0x0E stays unused and reads 0. ``IDENT`` reads the same with
 read-back of ``ALARM_MASK`` tells release 1.3 from release 1.2.
 
 ``STATUS.INDEX`` is the coefficient under test, numbered as in `Coefficient order`_. ``STATUS.ROUNDS`` counts
-completed rounds modulo 256. ``STATUS.MAP_COPY`` is the image-map copy that the update engine uses. It resets to 0, and a
+completed rounds modulo 256. It steps one edge before the last mean-corrected value takes effect (``u+16``, where ``u`` is the
+twelfth pair's update edge, with no packet write in between). ``STATUS.MAP_VALID`` is set when a classification has written the
+map and is cleared only by reset. ``STATUS.MAP_COPY`` is the image-map copy that the update engine uses. It resets to 0, and a
 classification writes copy ``1 - MAP_COPY`` and then toggles it, so the first classification after reset writes copy 1.
-``PAIR_ACTIVE`` is 1 while a pair runs and 0 during classification and while paused. ``PAUSED`` is 1 while ``ADAPT_ENABLE`` is 1
-and an unmasked ``ALARM`` bit is set. ``INDEX`` is defined while ``PAIR_ACTIVE`` is 1.
+``PAIR_ACTIVE`` is 1 while a pair runs and 0 during classification and while paused. ``PAUSED`` is 1 in the cycle after one in
+which ``ADAPT_ENABLE`` is 1 and an unmasked ``ALARM`` bit is set. ``INDEX`` is defined while ``PAIR_ACTIVE`` is 1.
 
 The coefficient registers hold the base values. While a pair runs, the coefficient under test reaches the lanes perturbed, but
 its register reads the base value. A coefficient change takes effect at the edge at which the lanes' applied value changes:
 the write edge for a packet write, and for the engine the edges that `Engine edges`_ lists. ``WINDOWS`` counts every completed
 window, so the spectrum rate can be measured from two reads.
 
-A write to ``MEMORY_ADDRESS`` reads one word. With ``MAP`` = 0 the address (0 to 127) selects a word of the completed spectrum
-bank, which holds the bins ``k`` and ``k+128`` for ``k`` equal to the address bit-reversed in 7 bits, ``k`` in bits 31:0 and
-``k+128`` in bits 63:32. With ``MAP`` = 1 the address (0 to 255) selects an image-map entry, copy 0 at 0 to 127 and copy 1 at
+A write to ``MEMORY_ADDRESS`` reads one word. With ``MAP`` = 0 the address (0 to 127, bit 7 ignored) selects a word of the
+completed spectrum bank, which holds the bins ``k`` and ``k+128`` for ``k`` equal to the address bit-reversed in 7 bits, ``k`` in
+bits 31:0 and ``k+128`` in bits 63:32. With ``MAP`` = 1 the address (0 to 255) selects an image-map entry, copy 0 at 0 to 127 and copy 1 at
 128 to 255, in bits 31:0 and with bits 63:32 zero. The data registers take the word at an edge from ``e+3`` to ``e+8``, where ``e`` samples the
 write's data word, and hold it until the next such write. Memory reads take priority over the update engine and the classifier for one cycle
 each.
@@ -423,6 +427,9 @@ From that flag on, the observation bus is forwarded whatever its chain.
 Requests that meet
 ------------------
 
+In the table, ``w`` is the edge at which a packet write takes effect (``e+2``, see `Packets`_) and ``u`` is a pair's update
+edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -432,10 +439,13 @@ Requests that meet
    * - packet write and engine update of one coefficient
      - the packet's value is kept; the engine repeats the pair
    * - packet write to any coefficient during a pair
-     - the pair is abandoned, the perturbation removed at the write edge, the written value kept, and the pair restarts with
-       full settling
+     - the pair is abandoned, the perturbation removed at ``w``, the written value kept, and the pair restarts with full
+       settling. The restarted pair applies its perturbation at ``w+3``, or at ``w+5`` when the write meets the pair's
+       update edge
+   * - packet write to any coefficient at ``w`` after a pair's update edge ``u``
+     - the next pair applies its perturbation at ``u+5`` or ``w+3``, whichever is later
    * - packet write to any coefficient during a classification window
-     - the classification window restarts with full settling
+     - the classification window restarts with full settling at ``w+2``, and its loop delay counts from there
    * - packet write and the engine's mean correction on one coefficient
      - the packet's value is kept for that coefficient; the others take the correction
    * - ``K``, ``SETTLE``, ``DELTA``, ``SHIFT``, threshold or ``OBS_CENTRE`` written in mid-pair or mid-round
@@ -489,7 +499,8 @@ Requests that meet
    * - alarm while the classifier writes the map or during the mean correction
      - the writing or the correction finishes, and the engine then pauses
    * - ``ADAPT_ENABLE`` cleared in mid-pair
-     - abandoned with the perturbation removed; a new round starts with a classification when it is set again
+     - the pair is abandoned. A change that the engine makes at ``w+1`` stands, an update included, and from ``w+2`` the
+       lanes hold the base values. A new round starts with a classification when ``ADAPT_ENABLE`` is set again
    * - memory read by packet and engine or classifier on one SRAM
      - the packet read takes the cycle, the other waits one cycle
    * - classifier write and packet read of the image map

@@ -320,9 +320,10 @@ which then hold more full adders than the four products with their constant bits
 Frame timing
 ~~~~~~~~~~~~
 
-The bins of a frame leave during the next frame's advances, after a fixed pipeline depth of at most 48 advances. Frame validity
-travels with the frame to the FFT output, and during a drain the FFT advances once a cycle until the last bin of the complete frame
-has left.
+The bins of a frame leave in position order, one an advance, during the next frame's advances. The FFT's output register takes
+the first bin at the 13th advance after the one that takes the frame's last sample, and the power stage takes it at the next
+edge. Frame validity travels with the frame to the FFT output, and during a drain the FFT advances once a cycle until the last
+bin of the complete frame has left.
 
 Power stage and spectrum banks
 ------------------------------
@@ -336,11 +337,11 @@ active bank alternate cycle by cycle.
 
 A restart abandons the window in progress, discards the frame being accumulated, and then discards ``SETTLE`` good frames before
 the next window begins. A restart happens at every coefficient change and whenever the update engine starts a window. When
-adaptation is off or paused by an alarm, windows follow one another, and ``K`` and ``SETTLE`` come straight from the ``WINDOW`` register: ``K`` is
-taken when a window takes its first good frame, ``SETTLE`` at each restart. Reset is not a restart, so no frame is discarded for
-settling after reset. With the engine idle, only a write that changes an applied coefficient is a restart. While a pair or a
-classification runs, every packet write to a coefficient abandons it, whatever the value. A pair restarted after an abandonment
-takes fresh working copies, as at the start of any pair.
+adaptation is off or paused by an alarm, windows follow one another, and ``K`` and ``SETTLE`` come straight from the ``WINDOW``
+register. ``K`` is taken as the first bin of the window's first good frame is accumulated, and ``SETTLE`` at each restart.
+Reset is not a restart, so no frame is discarded for settling after reset. With the engine idle, only a write that changes an
+applied coefficient is a restart. While a pair or a classification runs, every packet write to a coefficient abandons it,
+whatever the value. A pair restarted after an abandonment takes fresh working copies, as at the start of any pair.
 
 Adaptation
 ----------
@@ -348,14 +349,15 @@ Adaptation
 Rounds
 ~~~~~~
 
-While ``ADAPT_ENABLE`` is 1 and no unmasked ``ALARM`` bit is set, the update engine runs rounds. A round starts with a classification window
-with no perturbation. When it completes, the classifier reads the completed bank once (128 words) and writes the classes of every
-bin into the idle copy of the image map (entries ``128c + m`` of copy ``c``). Inside the observation window a bin ``b`` can only
-have the image partner ``(-2 CENTRE - b) mod 256``, because the images of ``q`` that differ from ``q`` are congruent to ``-q``
-modulo 256, so the classifier reads the bank words in pairs that hold each other's partners and writes each entry right behind
-its reads. Once the classification window is complete the map is written in full, and an alarm, a cleared ``ADAPT_ENABLE`` or a
-coefficient write during that writing takes effect before the first pair. The
-engine then uses that copy for the rest of the round and sets ``MAP_VALID``. The other copy keeps the previous round's classes.
+While ``ADAPT_ENABLE`` is 1 and no unmasked ``ALARM`` bit is set, the update engine runs rounds. A round starts with a
+classification window with no perturbation. When a write that sets ``ADAPT_ENABLE`` takes effect at edge ``w``, the first
+classification window restarts at ``w+3``. When the window completes, the classifier reads the completed bank once (128 words) and
+writes the classes of every bin into the idle copy of the image map (entries ``128c + m`` of copy ``c``). Inside the observation
+window a bin ``b`` can only have the image partner ``(-2 CENTRE - b) mod 256``, because the images of ``q`` that differ from ``q``
+are congruent to ``-q`` modulo 256, so the classifier reads the bank words in pairs that hold each other's partners and writes
+each entry right behind its reads. Once the classification window is complete the map is written in full, and an alarm, a cleared
+``ADAPT_ENABLE`` or a coefficient write during that writing takes effect before the first pair. The engine then uses that copy for
+the rest of the round and sets ``MAP_VALID``. The other copy keeps the previous round's classes.
 
 Pairs
 ~~~~~
@@ -392,14 +394,17 @@ and limiting. The residues are cleared by reset and when ``ADAPT_ENABLE`` is wri
 The corrected values take effect one coefficient an edge in the coefficient order, coefficient ``i`` at edge ``u+6+i``, where
 ``u`` is the update edge of the twelfth pair. The classification window of the next round restarts at edge ``u+18``, one edge
 after the last corrected value, whether or not any value changed, and its loop delay counts from that edge. A packet write to
-a coefficient that commits during the correction moves the later values and the restart to later edges. An alarm or a
-cleared ``ADAPT_ENABLE`` during the mean correction takes effect after it, in place of that restart.
+a coefficient that takes effect during the correction moves the corrections not yet made, and the restart, two edges later, or
+one edge later for a write at ``u+4`` or at the edge after another such write. A coefficient written before its own correction
+edge is corrected from the written value, and only a write at that edge keeps the packet's value. An alarm or a cleared
+``ADAPT_ENABLE`` during the mean correction takes effect after it, in place of that restart.
 
 Alarms
 ~~~~~~
 
 Let ``e`` be the edge that samples a ``dac_alarm`` bit high. A pair whose update edge comes before edge ``e+3`` keeps its
-update, and the pair after it waits for the clear. Any other pair is abandoned: from edge ``e+3`` the lanes hold the base
+update, and the pair after it waits for the clear. When that pair is the twelfth, the mean correction runs as usual and the
+pause takes the place of the restart at ``u+18``. Any other pair is abandoned: from edge ``e+3`` the lanes hold the base
 value, and no update is made. A classification window is abandoned in the same way, but a classification that has started to
 write the map finishes first. Once every ``ALARM`` bit is clear, an abandoned pair or classification window runs again from
 its start.
