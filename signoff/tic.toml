@@ -65,3 +65,13 @@ fails = "bench"
 patch = "tests/cases/faults/strobe_address.patch"
 build = "make bench_sources"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/collision_by_value.patch"
+build = "make bench_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/reader_bank_follows.patch"
+build = "make bench_sources"
+fails = "bench"
