@@ -296,8 +296,7 @@ module tic_power (
     end
 
     // The engine and the classifier keep the bank of the window that started them, because packet reads can stretch
-    // their 128 reads past the next completion. They read in word order at least every other cycle, and the power stage
-    // writes that bank again only from that completion on, in the same order and at most every other cycle.
+    // their 128 reads one edge past the next completion. The power stage writes that bank again two edges later.
     reg reader_bank;
 
     always @(posedge clk) begin
@@ -307,13 +306,11 @@ module tic_power (
             reader_bank <= completed_bank;
     end
 
-    // The power stage takes the reader's bank first. A packet read takes the next free cycle, and waits one cycle
-    // when it meets a read of the engine or the classifier, so that either gets at least every other cycle.
+    // A packet read waits one cycle when it meets a read of the engine or the classifier, so that either gets at
+    // least every other cycle.
     reg packet_waiting;
-    wire reader_request = engine_read | classify_read;
-    wire power_on_reader = (read_now & (read_bank == reader_bank)) | (write_now & (write_bank == reader_bank));
 
-    assign reader_grant = reader_request & ~power_on_reader & ~packet_waiting;
+    assign reader_grant = (engine_read | classify_read) & ~packet_waiting;
     assign packet_read_now = packet_waiting | (memory_read & ~reader_grant);
 
     always @(posedge clk) begin
