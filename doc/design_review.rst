@@ -7,7 +7,8 @@ name) or flow run that shows it. The cases from the second reading are DR-11 to 
 structure was written, and DR-21 to DR-23 come from the review of that structure (specification sections FFT Structure, Clock,
 reset and test, and Floorplan), made by a reader who did not write it. DR-24 to DR-28 are faults of the plan for release 1.2,
 which sets the tap count again, found before its work began, and DR-29 to DR-34 come from the review of its specification
-change (sections Sum, rounding and saturation, Transmit pipeline, Floorplan and Size), made by a reader who did not write it.
+change (sections Sum, rounding and saturation, Transmit pipeline, Floorplan and Size), made by a reader who did not write it. DR-45
+to DR-47 are faults of release 1.3 shown by cases at the ports and in its views, repaired in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -357,3 +358,25 @@ setup at SS by 231.9 ps, and the all-LVT pool lowers the SLVT share.
      - The Reset table states that ``dac_alarm`` is taken from ``R+2``, since the RTL is frozen, and the row says that the
        engine pauses once ``ADAPT_ENABLE`` is set again.
      - ``+test=alarm_mask`` (reset with the mask set and an alarm line held high); the ``R+2`` sample is not tested
+   * - DR-45
+     - With ``ADAPT_ENABLE`` 1, ``K`` 0, ``SETTLE`` 1 and ``DELTA`` 4, a packet write of 0x0400 to ``GAIN3`` whose ``e+2`` is
+       the update edge ``u`` of ``GAIN3``'s pair, when the pair's windows give 1024, passes for the engine's own update:
+       ``OFFSET0`` + 4 is applied at ``u+5`` and the step is counted in ``A``. The engine took an update as made when the
+       register held the value that it wrote, so the outcome depended on the value written.
+     - high
+     - The registers flag a packet write to the coefficient that the engine writes in the same cycle, and the engine latches
+       the flag at the update edge and repeats the pair on it, whatever the value (specification, section Pairs).
+     - ``collisions`` (writes of the engine's own value to ``GAIN3`` and ``OFFSET1`` at their update edges); fault
+       ``collision_by_value`` of ``tic.toml``
+   * - DR-46
+     - Two-word packets that write ``MEMORY_ADDRESS`` back to back start a packet read every other cycle. At ``K`` = 0 the
+       engine's 128th read then comes at ``T+257`` and the classifier's last at ``T+258``, after the next window completes at
+       ``T+256``, and both read that window's bank: the ``GAIN0`` update differs from the 1001 that the window gives, and map
+       entry 1 of copy 0 reads 0x0000 for 0x0021. DR-2's count assumed a packet read at most every ten cycles, but one
+       ``MEMORY_ADDRESS`` write starts a read.
+     - high
+     - The engine and the classifier keep the bank of the window that started them, and a packet read that meets one of their
+       reads waits one cycle, so their last read comes at most one edge after the next completion and before the power stage
+       writes the bank again (specification, section Limits; interface, memory reads and Requests that meet).
+     - ``classify`` (packet reads every other edge around a classification and the gain pairs' windows, in both phases);
+       fault ``reader_bank_follows`` of ``tic.toml``

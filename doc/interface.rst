@@ -352,9 +352,9 @@ window, so the spectrum rate can be measured from two reads.
 A write to ``MEMORY_ADDRESS`` reads one word. With ``MAP`` = 0 the address (0 to 127, bit 7 ignored) selects a word of the
 completed spectrum bank, which holds the bins ``k`` and ``k+128`` for ``k`` equal to the address bit-reversed in 7 bits, ``k`` in
 bits 31:0 and ``k+128`` in bits 63:32. With ``MAP`` = 1 the address (0 to 255) selects an image-map entry, copy 0 at 0 to 127 and copy 1 at
-128 to 255, in bits 31:0 and with bits 63:32 zero. The data registers take the word at an edge from ``e+3`` to ``e+8``, where ``e`` samples the
-write's data word, and hold it until the next such write. Memory reads take priority over the update engine and the classifier for one cycle
-each.
+128 to 255, in bits 31:0 and with bits 63:32 zero. The data registers take the word at edge ``e+4``, where ``e`` samples the
+write's data word, or at ``e+5`` when the read meets a read of the update engine or the classifier, and hold it until the next
+such write.
 
 Coefficient order
 ~~~~~~~~~~~~~~~~~
@@ -501,8 +501,9 @@ edge.
    * - ``ADAPT_ENABLE`` cleared in mid-pair
      - the pair is abandoned. A change that the engine makes at ``w+1`` stands, an update included, and from ``w+2`` the
        lanes hold the base values. A new round starts with a classification when ``ADAPT_ENABLE`` is set again
-   * - memory read by packet and engine or classifier on one SRAM
-     - the packet read takes the cycle, the other waits one cycle
+   * - memory read by packet and a read of the update engine or the classifier
+     - the engine or the classifier takes the cycle and the packet read the next one, in which the engine or the classifier
+       waits. A packet read waits at most one cycle, and the engine and the classifier read the bank of their own window
    * - classifier write and packet read of the image map
      - the packet read takes the cycle, the classifier waits one cycle
    * - power stage and packet read of the spectrum banks

@@ -378,7 +378,8 @@ then ``E-``. The update is then
 with ``SHIFT`` of the coefficient's type. The step is rounded toward zero, so noise that is symmetric about zero gives no drift.
 The perturbation is removed at the update edge ``u``, at which the new value takes effect, and the next pair applies its
 perturbation at edge ``u+5``. A pair ends at its update edge, so a packet write to another coefficient at that edge leaves
-the update standing.
+the update standing. A packet write to the coefficient itself at that edge keeps the packet's value, whatever it is, and the
+engine repeats the pair from its start and leaves the update out of the round's sums.
 
 Mean correction
 ~~~~~~~~~~~~~~~
@@ -428,17 +429,23 @@ restart's edge plus ``LOOP_DELAY`` is never accumulated, and neither is any fram
 Only then are ``SETTLE`` good frames discarded. The same holds for the classification window.
 
 With continuous observation (one sample a cycle, a frame every 256 cycles), the window whose last frame is ``F`` completes within
-64 cycles after the start of frame ``F+2``. The engine's sum (or the classification) then takes at most 176 cycles, and the next
-restart follows at once, so it falls within the first 240 cycles of frame ``F+2``. With ``LOOP_DELAY`` of at most 16 the first
-frame that can count after a restart in frame ``j`` is therefore frame ``j+1``, and a window of ``2^K`` frames with ``SETTLE``
-settling frames takes ``SETTLE + 2^K + 2`` frames from restart to restart. The reference model works at this frame level and
-holds the edges of this chapter as constants.
+64 cycles after the start of frame ``F+2``. With memory reads by packet at most one cycle in ten, the engine's sum (or the
+classification) then takes at most 176 cycles, and the next restart follows at once, so it falls within the first 240 cycles of
+frame ``F+2``. With ``LOOP_DELAY`` of at most 16 the first frame that can count after a restart in frame ``j`` is therefore frame
+``j+1``, and a window of ``2^K`` frames with ``SETTLE`` settling frames takes ``SETTLE + 2^K + 2`` frames from restart to restart.
+Packet reads on every other cycle stretch the sum to at most 270 cycles, so the restart can fall in frame ``F+3`` and the next
+window then takes one frame more. The reference model works at this frame level, without packet reads, and holds the edges of
+this chapter as constants.
 
 Limits
 ~~~~~~
 
-At ``K`` = 0 with continuous observation a completed bank lives 256 cycles before the power stage writes it again. The engine's
-128 reads fit, with memory reads by packet taking at most one cycle in ten, because such a read needs a five-packet sequence.
+At ``K`` = 0 with continuous observation a completed bank lives 256 cycles. The power stage writes it again from two edges
+after the next window completes, one word every other cycle. The engine and the classifier read the bank of the window that
+started them, from two and three edges after its completion, even after the next window has completed. A packet read that meets
+one of their reads waits one cycle, so they get every other cycle at least, and their 128 reads end within 255 cycles of the
+first. The last read therefore comes at most one edge after the next completion, ahead of the power stage, at any rate of packet
+reads.
 
 Clock, reset and test
 ---------------------
