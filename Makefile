@@ -308,12 +308,15 @@ compare_views: views
 	$(PYTHON) scripts/compare_views.py --views $(VIEWS) --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
 		--out $(CURDIR)/build/compare_views/$(REVISION)
 
-# the same comparison on an SS view with one hold arc moved by 11 ps, which it must fail on that arc
+# the same comparison on an SS view with a hold arc of west_pkt_data[3] and a setup arc of scan_en
+# each moved by 11 ps, which it must fail on those two arcs alone, at both slew conditions
 compare_views_fault: views
 	! $(PYTHON) scripts/compare_views.py --views $(VIEWS) --odb $(RESULTS)/6_final.odb --corners SS \
-		--fault tests/cases/views/moved_arc.txt --out $(CURDIR)/build/compare_views_fault \
-		> $(CURDIR)/build/compare_views_fault.log
+		--fault tests/cases/views/moved_arc.txt tests/cases/views/moved_scan_en_arc.txt \
+		--out $(CURDIR)/build/compare_views_fault > $(CURDIR)/build/compare_views_fault.log
 	grep -q '^  SS .* west_pkt_data\[3\] rise hold: ' $(CURDIR)/build/compare_views_fault.log
+	grep -q '^  SS .* scan_en fall setup: ' $(CURDIR)/build/compare_views_fault.log
+	grep -q '^COMPARE VIEWS FAIL: 4 figures$$' $(CURDIR)/build/compare_views_fault.log
 
 # two instances side by side: pins across the joint, and its timing through the views and flat
 abutment: views

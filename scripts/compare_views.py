@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 RESULTS = ROOT / "build/flow/results/asap7/tic/base"
 KIT_LISTS = {"SS": "WC_NLDM_LIB_FILES", "TT": "TC_NLDM_LIB_FILES", "FF": "BC_NLDM_LIB_FILES"}
 LIMIT_PS = 10.0
+SUPPLIES = {"VDD", "VSS"}
 THREADS = "2"
 SESSIONS = 2
 
@@ -290,7 +291,7 @@ def flat_figures(corner, libraries, odb, spef, sdc, out):
 
 
 def group_of(port):
-    prefix = re.match(r"(west|east|up|dac|scan)_", port)
+    prefix = re.match(r"(west|east|up|dac)_", port)
     return prefix.group(1) + "_*" if prefix else re.sub(r"\[\d+\]$", "", port)
 
 
@@ -298,12 +299,24 @@ def compare(corner, view, flat, loads):
     rows, faults = [], []
     arcs = view["arcs"]
     seen = set()
+    # Every signal pin must be compared. A pin that neither the view nor flat timing times, such as
+    # a port held by case analysis, would otherwise pass unseen.
+    kinds = {"input": ("setup", "hold"), "output": ("max", "min")}
+    required = set()
+    for port, direction in sorted(view["directions"].items()):
+        if port == "clk" or port in SUPPLIES:
+            continue
+        if direction not in kinds:
+            faults.append(f"{corner} {port}: a pin of direction {direction!r}, which this check does not compare")
+            continue
+        required |= {(port, rf, kind) for rf in ("rise", "fall") for kind in kinds[direction]}
     for (condition, port, rf, kind), figure in sorted(flat.items()):
         key = (port, rf, "delay" if kind in ("max", "min") else kind)
         seen.add(key)
         table = arcs.get(key)
         if figure is None and table is None:
             continue
+        required.discard((port, rf, kind))
         if figure is None:
             faults.append(f"{corner} {port} {rf} {kind}: the view has an arc where flat timing has no path")
             continue
@@ -328,6 +341,8 @@ def compare(corner, view, flat, loads):
                           f"{value - figure:+.1f} ps")
     for key in sorted(set(arcs) - seen):
         faults.append(f"{corner} {key[0]} {key[1]} {key[2]}: no flat figure for this arc")
+    for port, rf, kind in sorted(required):
+        faults.append(f"{corner} {port} {rf} {kind}: not compared, as neither the view nor flat timing has it")
     return rows, faults
 
 
@@ -385,7 +400,8 @@ def main():
     parser.add_argument("--odb", type=Path, default=Path(os.environ.get("TIC_VIEW_ODB", RESULTS / "6_final.odb")))
     parser.add_argument("--spef", type=Path, help="default: TIC_VIEW_SPEF, else 6_final.spef beside the database")
     parser.add_argument("--corners", nargs="+", default=list(KIT_LISTS), choices=list(KIT_LISTS))
-    parser.add_argument("--fault", type=Path, help="move one arc of a view as this file says, to see the check fail")
+    parser.add_argument("--fault", type=Path, nargs="+", default=[],
+                        help="move one arc of a view as each file says, to see the check fail")
     parser.add_argument("--out", type=Path, default=ROOT / "build/compare_views")
     args = parser.parse_args()
 
@@ -400,10 +416,10 @@ def main():
     for corner, path in paths.items():
         if not path.is_file():
             raise CheckFailed(f"the {corner} view is missing: {path}")
-    if args.fault:
-        spec = read_fault(args.fault)
+    for fault in args.fault:
+        spec = read_fault(fault)
         if spec["corner"] not in paths:
-            raise CheckFailed(f"{args.fault} moves an arc at {spec['corner']}, which this run leaves out")
+            raise CheckFailed(f"{fault} moves an arc at {spec['corner']}, which this run leaves out")
         paths[spec["corner"]] = move_arc(paths[spec["corner"]], spec, out)
     print(f"database   {odb}")
     print(f"parasitics {spef}")

@@ -4,8 +4,8 @@ foreach lib $::env(TIC_COMPARE_LIBS) {
 read_db $::env(TIC_COMPARE_ODB)
 set ::clock_tree_built 1
 
-# scan_en is held at 0 by the functional SDC only when the flow's variable is absent
-unset -nocomplain ::env(TIC_FREE_SCAN_EN)
+# scan_en is left free, as the views are written
+set ::env(TIC_FREE_SCAN_EN) 1
 read_sdc $::env(TIC_COMPARE_SDC)
 
 # Every port is timed from or to an edge at the clk pin, with no uncertainty, as the views count.

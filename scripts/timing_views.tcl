@@ -84,8 +84,9 @@ set stream [open $sdc w]
 puts $stream [join $kept "\n"]
 close $stream
 
-# scan_en is held at 0 by the functional SDC only when the flow's variable is absent
-unset -nocomplain ::env(TIC_FREE_SCAN_EN)
+# scan_en is left free so that the views keep its arcs to the scan enables. Its arcs do not depend
+# on the period, so one view serves shift too, and in func the chip's case analysis removes them.
+set ::env(TIC_FREE_SCAN_EN) 1
 read_sdc $sdc
 
 # Uncertainty is the chip's to add, so the arcs carry none.
@@ -250,6 +251,20 @@ for {set index 0} {$index < [llength $clock_slews]} {incr index} {
         [lindex $data_slews $data_reference] [lindex $loads $data_reference] [expr {[clock seconds] - $start}]]
 }
 
+# A port with no path would be written as a pin without arcs, which a chip reads as untimed.
+set reference_run [dict get $runs $clock_reference,0]
+foreach {ports keys} [list $inputs {setup hold} $outputs {max min}] {
+    foreach port $ports {
+        foreach rf {rise fall} {
+            foreach key $keys {
+                if {![dict exists $reference_run [get_full_name $port] $rf $key]} {
+                    error "[get_full_name $port] $rf: no $key path, so the view would have no arc for it"
+                }
+            }
+        }
+    }
+}
+
 # figure at one point of a table
 proc figure {port rf key clock_index index} {
     set base [dict get $::runs $::clock_reference,$index]
@@ -356,6 +371,8 @@ set header [list \
     "   5 % cell delay derate gives their late and early values. Each output has two of them, the late" \
     "   path's and the early path's, told apart by sdf_cond so that the timer keeps both, and it takes" \
     "   the later for setup and the earlier for hold. Arcs count from the clk pin, with no uncertainty." \
+    "   scan_en is left free here. Its setup and hold arcs to the scan enables serve both modes, and a" \
+    "   chip that sets scan_en to 0 in func removes them by case analysis." \
     "   Output pins state no capacitance: their tables are indexed by the load outside the block, and" \
     "   the block's own wire to the pin is already in their delays and transitions. */"]
 set templates [list \

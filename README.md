@@ -218,16 +218,15 @@ OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys, OpenROAD, V
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model self-test, vectors up to date, `signoff run --only lock,design,bench,mutants,coverage`, the ECO configuration's lock, design and bench on the patched sources, the flow through placement with its checks, the floorplan, spare pool and scan check, and `signoff run --early` on the placed database |
-| `make eco_sources`, `make eco_synth`, `make eco_alarm_mask` | the patched copies under `build/eco/alarm_mask`, their synthesis, and the metal-only ECO on the base's routed database with its final report and GDS |
-| `make route_diff`, `make route_diff_fault` | the nets that the ECO routed again against the base, failing on any clock net; the same on a moved clock wire, which must fail |
+| `make ci` | the test command: model self-test, vectors up to date, the project's bench, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with its checks, the floorplan, spare pool and scan check, and `signoff run --early` on the placed database |
+| `make bench_sources` | the project's bench under `build/bench`: the locked `tb/` with the project's tests (`tb/tic_tb.patch`) applied |
 | `make function` | the first four of those alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stages, under `build/flow`, each rerun when its inputs' content changes; `final` writes the GDS |
 | `make timing TIMING_STAGE=3_place` or `4_cts` | worst paths at SS, the transmit path's worst endpoint and the cell count by unit of that stage's database |
 | `make signoff` | the flow to GDS, the views, the whole `signoff run`, then the project checks below and the hand-off set |
 | `make scan_shift`, `make reset_xsim`, `make clock_tree`, `make check_cells` | scan shift through every chain of the final netlist, the four-state reset simulation, insertion delay and skew at SS, threshold shares and utilization |
 | `make views`, `make commit_views` | Liberty views at SS, TT and FF with the abstract, under `build/views`; the second copies them to `views/`, which the sign-off holds equal to each rebuild |
-| `make compare_views`, `make compare_views_fault` | every arc of the views against flat timing of the routed block (fails over 10 ps); the same on a view with one arc moved by 11 ps, which must fail |
+| `make compare_views`, `make compare_views_fault` | every arc of the views, those of `scan_en` among them, against flat timing of the routed block (fails over 10 ps or on a pin left uncompared); the same on an SS view with a `west_pkt_data[3]` hold arc and a `scan_en` setup arc moved by 11 ps, which must fail on those two alone |
 | `make abutment` | the abutment check of two instances, flat and through the views |
 | `make hold_classes` | hold buffers by what they drive, and the endpoints under 8 ps at FF in each mode |
 | `make check_floorplan`, `make check_floorplan_fault` | outline, macros, pins, transmit pins over the macros, scan chains and routing layers of the placed design; the same with an M5 obstruction over each macro, which must fail |
@@ -236,7 +235,5 @@ OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys, OpenROAD, V
 | `make handoff` | the hand-off set under `build/handoff`: GDS, abstract, views, netlist, SPEF, SDCs, pin order and checksums |
 | `python3 model/gen_cases.py` | writes the test vectors under `tests/cases/` |
 | `tests/run_taps.sh` | the transmit path at every accepted TAPS (5, 7, 9, 11 and 13) |
-
-The checks below the flow take `REVISION=base` (default) or `REVISION=alarm_mask`.
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.
