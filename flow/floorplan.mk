@@ -1,6 +1,8 @@
 # outline from the synthesized area
 export TIC_UTILIZATION = 0.54
 export TIC_ASPECT = 1.4
+# release 1.2's outline, kept while the derived one lies within a step of it
+export TIC_KEEP_OUTLINE = 108.432 151.740
 export PRE_FLOORPLAN_TCL = $(TIC_ROOT)/flow/outline.tcl
 
 # The pins are placed by script here, which also keeps ORFS's pin placer away from them.

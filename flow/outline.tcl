@@ -65,6 +65,21 @@ set core_height [expr {ceil(($aspect * $die_width - 2.0 * $margin) / $row_um) * 
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 
+# A kept outline stands in for the derived one while the two differ by at most one width step
+# and one row, so that a small change of the RTL leaves the chip's floorplan and pins as they are.
+if {[info exists ::env(TIC_KEEP_OUTLINE)]} {
+    lassign $::env(TIC_KEEP_OUTLINE) kept_width kept_height
+    utl::info FLW 903 [format "outline: derived die %.3f x %.3f um, kept %.3f x %.3f um" \
+        $die_width $die_height $kept_width $kept_height]
+    if {abs($kept_width - $die_width) > $step_um + 1e-6 || abs($kept_height - $die_height) > $row_um + 1e-6} {
+        utl::error FLW 904 "the kept outline is more than one step or row from the derived one"
+    }
+    set die_width $kept_width
+    set die_height $kept_height
+    set core_width [expr {$die_width - 2.0 * $margin}]
+    set core_height [expr {$die_height - 2.0 * $margin}]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
