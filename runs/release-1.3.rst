@@ -261,6 +261,31 @@ round, 78 nets, 0 router violations, 0 corner-spacing places), ``make views REVI
 signoff/tic.toml``: ``SIGNOFF PASS tic: 30 passed``, and every base project check passed (``compare_views``,
 ``scan_shift``, ``reset_xsim``, ``clock_tree``, ``check_cells``, ``hold_classes`` with 883 hold buffers, ``check_floorplan``,
 ``abutment``). For the ECO revision, the sub-make read the Makefile of the later checkout, whose ECO stamp also covers
-``scripts/eco_corner_check.py``, so it ran the ECO stage again (as it should on a changed input list); its views,
-sign-off and checks had not ended when this session closed, so ``make signoff`` from a clean checkout has not been seen to
-end for release 1.3.
+``scripts/eco_corner_check.py``, so it ran the ECO stage again (as it should on a changed input list); that session closed
+before its views, sign-off and checks ended.
+
+A second clean clone of ``e758159``, with an empty ``HOME``, an empty build folder and no ``../shared``, ran ``make signoff``
+to the end on another machine of the same kind in 2 h 37 min (05:52 to 08:29, beside other runs), with no step failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - flow to GDS, ECO stage
+     - base built; ECO one round, 78 nets, 0 router violations, 0 corner-spacing places
+   * - base: ``signoff run signoff/tic.toml``
+     - ``SIGNOFF PASS tic: 29 passed`` (the record within 2 %)
+   * - base: project checks
+     - ``compare_views`` (6,192 figures of 3,096 arcs within 10 ps), ``scan_shift``, ``reset_xsim``, ``clock_tree`` (268.1 ps,
+       42.6 ps), ``check_cells``, ``hold_classes``, ``check_floorplan``, ``abutment``: every one passed
+   * - ECO: ``signoff run signoff/tic_alarm_mask.toml``
+     - ``SIGNOFF PASS tic-alarm_mask: 31 passed``
+   * - ECO: project checks
+     - the same checks and ``route_diff`` (40 new and 38 rerouted signal nets, M1 to M5 and V1 to V4, no clock net): every one
+       passed
+   * - ``make handoff REVISION=alarm_mask``
+     - ``handoff: PASS, 10 files``, mean register clock arrival 243.4 ps at SS, func worst slack +54.8 ps
+
+``make signoff`` from a clean checkout has therefore been seen to end with both sign-offs passed for release 1.3.

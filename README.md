@@ -29,8 +29,8 @@ changes; interface, Registers).
 - `signoff run signoff/tic_alarm_mask.toml --release` gives `SIGNOFF PASS` (32 checks, the record among them) with an empty
   `signoff/pending`, as does `--release` on the base, and `make handoff REVISION=alarm_mask` passes (10 files; mean arrival
   243.4 ps at SS). Release 1.3 is therefore signed off, and its hand-off set is the ECO revision's. `make signoff` from a
-  clean checkout built both revisions and passed the base's sign-off (`SIGNOFF PASS`, 30 checks) and every base project
-  check; its ECO part had not ended when this was written (`runs/release-1.3.rst`, section Clean checkout).
+  clean checkout of `e758159` ran to the end in 2 h 37 min: `SIGNOFF PASS` on the base (29 checks) and on the ECO revision
+  (31 checks), every project check of both passed, and the hand-off passed (`runs/release-1.3.rst`, section Clean checkout).
 
 The attempts, figures and the before-and-after table are in `runs/release-1.3.rst`; what would change for the chip is in
 [doc/integration.rst](doc/integration.rst), section "Changes from release 1.2".
@@ -104,8 +104,9 @@ SRAM clock pin sets) are estimates.
 
 ## State
 
-Release 1.3 is signed off (both configurations with `--release`, hand-off of the ECO revision). Open: the end of
-`make signoff` from a clean checkout (`runs/release-1.3.rst`, section Clean checkout).
+Release 1.3 is signed off (both configurations with `--release`, hand-off of the ECO revision), and `make signoff` from a
+clean checkout of `e758159` ended with both sign-offs and every project check passed (`runs/release-1.3.rst`, section Clean
+checkout).
 
 Closed for release 1.2: the specification, the reference model, the RTL at full size with its 1.1 recovery and the 1.2 tap count, the testbench
 with mutants answered,
