@@ -611,7 +611,10 @@ The outline is a rectangle, width to height 1:1.4, at 54 % starting utilization 
 flip-flop counted at the area of its scan replacement. The width is a whole number of sites and of M5 tracks (0.432 um steps),
 so that the eight abutted instances see one M5 grid, and the height a whole number of rows. The outline is derived again from
 each synthesis of a frozen RTL. At 9 taps (release 1.2) the die is 108.432 x 151.740 um, 16,454 um\ :sup:`2` against the
-goal of at most 17,600 um\ :sup:`2`, with a core 104.112 um wide (release 1.1: 104.544 x 146.610 um at 5 taps). Pins, grid and clock entry are placed by query relative to the die, and the macros from the
+goal of at most 17,600 um\ :sup:`2`, with a core 104.112 um wide (release 1.1: 104.544 x 146.610 um at 5 taps). Release 1.4
+keeps that outline, so that the chip's floorplan and pins stay, because its RTL derives 108.000 x 151.740 um, one width step
+less (53.8 % starting utilization in the kept outline). The flow stops if a derived outline lies more than one step or one row
+from the kept one. Pins, grid and clock entry are placed by query relative to the die, and the macros from the
 south-west core corner with channels of 15 um, so the transmit column's south pins start above the east edge of the second
 spectrum bank once the core is narrower than 108.7 um. Their wires leave on M5, above the bank, and the ``dac_*`` budgets are
 timed with those wires. The west and east pins sit at identical offsets from the south edge.
