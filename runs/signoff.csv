@@ -3,19 +3,19 @@ tic,bench_cycles,31451
 tic,bench_spectrum_cycles,256
 tic,bench_tx_latency_cycles,8
 tic,bench_tx_samples_per_cycle,4
-tic,cell_area_um2,6801.44
+tic,cell_area_um2,6784.34
 tic,core_area_um2,15348.2
 tic,die_area_um2,16453.5
 tic,excepted_endpoints,0
 tic,exceptions,1
-tic,hold_slack_ns,0.005905
+tic,hold_slack_ns,0.007484
 tic,period_ns,1
-tic,power_mw,56.0044
-tic,setup_slack_ns,0.056914
-tic,synth_cells,47685
-tic,timed_endpoints,30514
+tic,power_mw,56.0341
+tic,setup_slack_ns,0.019663
+tic,synth_cells,47438
+tic,timed_endpoints,30554
 tic,tx_latency_spread,0
-tic,wire_length_um,206509
+tic,wire_length_um,206611
 tic-alarm_mask,bench_cycles,31451
 tic-alarm_mask,bench_spectrum_cycles,256
 tic-alarm_mask,bench_tx_latency_cycles,8
