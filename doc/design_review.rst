@@ -380,3 +380,14 @@ setup at SS by 231.9 ps, and the all-LVT pool lowers the SLVT share.
        writes the bank again (specification, section Limits; interface, memory reads and Requests that meet).
      - ``classify`` (packet reads every other edge around a classification and the gain pairs' windows, in both phases);
        fault ``reader_bank_follows`` of ``tic.toml``
+   * - DR-47
+     - The views were written under ``tic_func.sdc``, whose case analysis holds ``scan_en`` at 0, so ``pin("scan_en")`` had a
+       capacitance and no timing group while ``scan_in`` had its arcs. A chip timed through the views got no check at the
+       eight ``scan_en`` pins in ``shift`` or at the edges between shift and capture, and ``make compare_views`` compared
+       nothing for them.
+     - medium
+     - The views are written with ``scan_en`` free: setup and hold arcs to the scan enables of the flip-flops and the test
+       enables of the clock gates, which the chip's case analysis removes in ``func``. ``make compare_views`` times flat with
+       ``scan_en`` free and fails on a signal pin that neither side times (integration notes, section Timing through the
+       views).
+     - ``make compare_views``; ``make compare_views_fault`` with a ``scan_en`` setup arc moved by 11 ps

@@ -4,9 +4,10 @@ Integration notes
 ``tic`` is a hard macro of 108.432 x 151.74 um. The chip places eight instances in a row above the DACs, one for each transmit
 chain, abutted west to east, and times them through their views and abstract alone. The figures in these notes come from
 release 1.2, the routed database of the RTL and flow of commit ``2340ae6`` with the views committed in ``331d37f``, and each
-names the run that produced it. Release 1.3 keeps the abstract, pins, pitch and constraints of release
-1.2 and adds a register as a metal-only ECO; what changes for the chip is listed at the end, under "Changes from release 1.2", with figures
-of its ECO revision, and the changes of release 1.2 against release 1.1 under "Changes from release 1.1".
+names the run that produced it. Release 1.3 added a register to release 1.2 as a metal-only ECO, and release 1.4 is a new
+layout of that design with two repairs of the adaptation path and the arcs of ``scan_en`` in its views, on the outline, pins,
+pitch and constraints of release 1.2. What changes for the chip is listed at the end, under "Changes from release 1.3",
+"Changes from release 1.2" and "Changes from release 1.1", each with the figures of its release.
 
 Hand-off set
 ------------
@@ -14,9 +15,8 @@ Hand-off set
 ``make handoff`` collects the set in ``build/handoff`` from the routed database and the views. It leaves no set behind if a file
 is missing, if a flow stage has not run since its inputs last changed, if a file is older than the routed database, or if
 ``rtl/`` or ``flow/`` holds uncommitted changes. The manifest names the last commit that changed ``rtl/`` or ``flow/``, which
-is ``2340ae6`` for release 1.2. For a metal-only revision (``make handoff REVISION=alarm_mask``, the set of release 1.3) it
-also checks the stages ``eco_synth`` and ``eco_alarm_mask`` and counts ``eco/alarm_mask/`` among the design's folders. The views and the abstract are also committed under ``views/``, and sign-off holds them
-equal to those that each rebuild writes.
+is ``d43a0b2`` for release 1.4. The views and the abstract are also committed under ``views/``, and sign-off holds them equal
+to those that each rebuild writes.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +169,7 @@ Timing through the views
 ------------------------
 
 The views ``tic_SS.lib``, ``tic_TT.lib`` and ``tic_FF.lib`` are written by ``scripts/timing_views.tcl`` from the routed block
-and its extracted parasitics, one corner in each session, for the ``func`` mode with ``scan_en`` held at 0. Every arc counts
+and its extracted parasitics, one corner in each session, with the ``func`` constraints and ``scan_en`` left free. Every arc counts
 from an edge at the ``clk`` pin. The tables are indexed by the slew at ``clk``, the slew at the input and the load at the output,
 so the chip's own drivers and loads are timed as they are, and no driving cell of the block's SDC is counted in.
 
@@ -185,6 +185,46 @@ credit ends at the ``clk`` pin.
 
 ``make compare_views`` (commit ``84018d6``) compares every arc of the three views with flat timing of the routed block at two
 slew conditions and finds them within 0.6 ps at SS, 0.4 ps at TT and 0.3 ps at FF, against the specification's limit of 10 ps.
+
+``scan_en`` has a setup and a hold arc to the rising edge of ``clk`` for each of its edges. They cover the scan enables of the
+5,995 scan flip-flops (92 of them spares) and the test enables of the seven clock gates, and each table holds the worst of
+these 6,002 pins. The arcs do not depend on the clock period, so the same views serve both modes. In ``func`` the chip holds
+``scan_en`` at 0 by case analysis, as ``tic_func.sdc`` does, which removes the arcs, and in ``shift`` it times them against
+its 100 MHz clock like any other input arc, the edges of ``scan_en`` between shift and capture included. ``tic_shift.sdc``
+gives ``scan_en`` the budget of every other port, so it may change from the mean clock arrival at the registers and must be
+stable 4.0 ns (40 % of the 10 ns period) after it. The hold arcs end at least 40 ps before the mean arrival at every corner,
+so the earliest change is the tight side of this budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Corner
+     - Setup, rise (ps)
+     - Setup, fall (ps)
+     - Hold, rise (ps)
+     - Hold, fall (ps)
+     - Mean clock arrival (ps)
+   * - SS
+     - 274.7
+     - 279.2
+     - 151.1
+     - 161.2
+     - 233.9
+   * - TT
+     - 199.7
+     - 211.5
+     - 117.1
+     - 124.3
+     - 180.8
+   * - FF
+     - 162.0
+     - 182.1
+     - 104.7
+     - 109.4
+     - 150.0
+
+The values hold at a slew of 20 ps at ``clk`` and at ``scan_en`` (views of release 1.4, ``make views``).
 
 The port budgets of the interface chapter count from the mean clock arrival at the block's registers. Each view's header states
 it from an ideal edge at the ``clk`` pin as 233.1 ps at SS, 180.4 ps at TT and 149.7 ps at FF (``make views``, commit
@@ -462,14 +502,62 @@ so a shift that gave a stable loop of gain 0.88 with 5 taps gives 3.3 with 9, an
 the shift by about the base-2 logarithm of the squared ratio of the responses at its carrier (2 at 1.8 GHz), and adapts the
 skew coefficients again.
 
+Changes from release 1.3
+------------------------
+
+Release 1.4 is a new layout of the release 1.3 design, so every mask changes, base layers included. Its ports, pin order,
+modes, registers and packets are those of release 1.3, and its hand-off set is that of ``make handoff`` on the layout of
+``d43a0b2``. For the chip:
+
+- ``tic.lef`` is byte for byte that of releases 1.2 and 1.3 (``make views``, commit ``4f39017``): the outline 108.432 x
+  151.74 um, the abutment pitch, every pin, the supply straps and the obstructions are unchanged.
+- ``ALARM_MASK`` behaves as in release 1.3, now built in the RTL rather than in spare cells. The pool of 736 spare cells
+  stays in the base layers, all of them unused.
+- A packet write to a coefficient at the update edge of its own pair keeps the packet's value and repeats the pair whatever
+  the value. Release 1.3 went on to the next coefficient, and counted the step, when the value written equalled the engine's.
+- The data registers take a packet memory read's word at ``e+4``, or at ``e+5`` when the read meets a read of the update engine
+  or the classifier, and the engine and the classifier read the bank of their own window at any rate of packet reads. A host
+  that starts packet reads more often than one in ten cycles during adaptation can lengthen the time from restart to restart
+  by one frame (specification, section Settling and loop delay).
+- The views carry ``scan_en``'s setup and hold arcs (section Timing through the views). A chip that holds ``scan_en`` at 0 by
+  case analysis in ``func`` times as before, and in ``shift`` gets its checks at the eight ``scan_en`` pins.
+- Each chain holds 749 or 750 flip-flops (five of 749, three of 750), where release 1.3 had 748 and 749, so the chip's scan
+  patterns are generated again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.3 (ECO revision)
+     - 1.4
+   * - views' ``max_clock_tree_path`` rise, SS / TT / FF
+     - 255.1 / 195.7 / 163.9 ps
+     - 256.8 / 195.8 / 161.2 ps
+   * - views' mean clock arrival, SS / TT / FF
+     - 235.4 / 181.8 / 150.6 ps
+     - 233.9 / 180.8 / 150.0 ps
+   * - hand-off mean arrival at SS, reference pin (``make handoff``)
+     - 243.4 ps, ``u_registers/skew[8]``
+     - 241.9 ps, ``u_fft/u_twiddle2/partial_sum_q[12]``
+   * - views' cell area
+     - 8,336.3 um\ :sup:`2`
+     - 8,319.2 um\ :sup:`2`
+   * - views against flat timing (``make compare_views``), SS / TT / FF
+     - within 0.6 / 0.5 / 0.3 ps, ``scan_en`` not compared
+     - within 0.6 / 0.5 / 0.3 ps, ``scan_en`` within 0.1 ps
+   * - joint of two instances, flat setup at SS and hold at FF (``make abutment``)
+     - +516.0 / +79.3 ps
+     - +521.5 / +75.6 ps
+
 Changes from release 1.2
 ------------------------
 
 Release 1.3 is the metal-only ECO ``ALARM_MASK`` on a base that adds a pool of spare cells to release 1.2. Its hand-off set
-will be the ECO revision, built by ``make eco_alarm_mask`` on the base's routed database (specification, sections Spare
-cells and Metal-only changes). Its sign-off configuration passes with the release bars (``6b5d0bb``), ``views/`` holds its views and ``make handoff
-REVISION=alarm_mask`` collects its set. The figures below come from the ECO revision of
-``d2585ae`` and its views built by ``make views REVISION=alarm_mask``. For the chip:
+is the ECO revision, built by ``make eco_alarm_mask`` on the base's routed database (specification, sections Spare cells and
+Metal-only changes), whose sign-off configuration passes with the release bars (``6b5d0bb``). Up to commit ``e758159``
+``views/`` holds its views, and ``make handoff REVISION=alarm_mask`` at that commit collects its set. The figures below come
+from the ECO revision of ``d2585ae`` and its views built by ``make views REVISION=alarm_mask``. For the chip:
 
 - ``tic.lef`` is byte for byte that of release 1.2 (``make views REVISION=alarm_mask``): the outline
   108.432 x 151.74 um, the abutment pitch, every pin's layer, shape and place, the supply straps and the obstructions are

@@ -181,6 +181,24 @@ SRAM timing rests on typical-only views, so every figure here is an estimate.
      - 0
      - 48,283 cells, 46 spares used, 78 nets routed again
      - `release-1.3.rst`_
+   * - release 1.4, RTL of ``873a979``, derived outline 108.000 um
+     - GDS, set aside for its outline
+     - +0.025 (flow)
+     - 0.000
+     - 0 violations (flow)
+     - 0
+     - 0 (router)
+     - die 108.000 x 151.740 um
+     - `release-1.4.rst`_
+   * - release 1.4, commit ``d43a0b2``, release 1.2's outline kept
+     - GDS, SIGNOFF PASS (``--record``)
+     - +0.020
+     - 0.000
+     - +0.0075
+     - 0
+     - 0
+     - 48,205 cells, 6,784 um² of cells
+     - `release-1.4.rst`_
 
 The cell count by unit of the latest synthesis is in ``cell_count_synth.rst``, the mutant survivors are in ``mutants.rst``,
 ``placed.png`` shows the placement of the TAPS 5 run, and ``routed-1.0.png`` the routed layout of commit ``29b3df9`` as the
@@ -190,8 +208,10 @@ those of release 1.1 in ``breakdown-1.1.rst``. ``release-1.1.rst`` compares the 
 ``worst-paths-1.1.rst`` hold their worst paths. ``tap-count-1.2.rst`` is the count record that sets ``TAPS`` for release 1.2. ``routed-1.2.png`` shows release 1.2 (commit ``2340ae6``), ``routed-1.1.png`` release 1.1 (commit
 ``140d8c0``) and ``routed-1.0.png`` release 1.0. ``release-1.2.rst``, ``breakdown-1.2.rst`` and ``worst-paths-1.2.rst`` hold the
 record of release 1.2. ``release-1.3.rst`` holds the base of release 1.3 with its spare pool, the routing attempts and failing sign-off of its
-metal-only ECO, and the before-and-after table; ``worst-paths-1.3.rst`` holds the worst paths of its ECO revision. ``routed.png`` now shows the ECO revision of release 1.3 (commit ``d2585ae``)
-with the spare clusters framed, and ``routed-1.2.png`` release 1.2.
+metal-only ECO, and the before-and-after table; ``worst-paths-1.3.rst`` holds the worst paths of its ECO revision. ``routed-1.3.png`` shows the ECO revision of release 1.3 (commit ``d2585ae``)
+with the spare clusters framed, and ``routed-1.2.png`` release 1.2. ``release-1.4.rst`` holds the two repairs with their tests,
+the kept outline and the layout of release 1.4, ``worst-paths-1.4.rst`` its worst paths, and ``routed.png`` shows it
+(commit ``d43a0b2``) with the spare clusters framed.
 
 .. _first-placement.rst: first-placement.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -203,3 +223,4 @@ with the spare clusters framed, and ``routed-1.2.png`` release 1.2.
 .. _tap-count-1.2.rst: tap-count-1.2.rst
 .. _release-1.2.rst: release-1.2.rst
 .. _release-1.3.rst: release-1.3.rst
+.. _release-1.4.rst: release-1.4.rst
