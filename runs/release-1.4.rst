@@ -105,7 +105,9 @@ Layout
 
 ``make final`` at ``d43a0b2`` (8 threads, beside other runs): global route with no overflow and +0.95 ps of flow slack, 0
 violations after detailed route, and +19.7 ps at the end. ``make views`` and ``signoff run signoff/tic.toml --record``
-(``4f39017``): ``SIGNOFF PASS tic: 30 passed; not applicable: frozen, antenna, levels, record``. The worst setup path runs
+(``4f39017``): ``SIGNOFF PASS tic: 30 passed; not applicable: frozen, antenna, levels, record``. ``--release`` on the same
+commit: ``SIGNOFF PASS tic: 31 passed; not applicable: frozen, antenna, levels``, with ``record`` 19 of 19 and
+``signoff/pending`` empty. The worst setup path runs
 from ``u_update/state[2]`` to ``u_update/value[6]``, the adder of the perturbed and updated values, and the worst hold
 endpoint is a scan input in the FFT's stage 2 at 7.5 ps.
 

@@ -7,7 +7,54 @@ receiver through a 256-point FFT. The chip places eight instances abutted west t
 table in [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed layout of the release 1.3 ECO revision, commit d2585ae, spare clusters in red, spares used in blue](runs/routed.png)
+![Routed layout of release 1.4, commit d43a0b2, spare clusters in red](runs/routed.png)
+
+## Release 1.4
+
+Release 1.4 is a new layout of the release 1.3 design, with `ALARM_MASK` now in `rtl/`, two repairs of the adaptation path
+and the arcs of `scan_en` in the views, on the outline, pins and pitch of releases 1.2 and 1.3 (`tic.lef` byte for byte
+unchanged). The run record is `runs/release-1.4.rst`, and what changes for the chip is in
+[doc/integration.rst](doc/integration.rst), section "Changes from release 1.3".
+
+- A packet write to a coefficient at its own update edge keeps the packet's value and repeats the pair whatever the value,
+  because the engine now latches the event instead of comparing values (specification, section Pairs; review DR-45). Test
+  `run_update_write` in run `collisions` fails on the release 1.3 RTL and passes.
+- The engine and the classifier read the bank of their own window at any rate of packet memory reads, and a packet read that
+  meets one of their reads waits one cycle, so its data load at `e+4` or `e+5` (specification, section Limits; interface,
+  Registers; review DR-46). Test `run_memory_reads` in run `classify` fails on the release 1.3 RTL and passes.
+- The views carry `scan_en`'s setup and hold arcs, written with `scan_en` free, and `make compare_views` holds them to 10 ps
+  like every other arc (integration notes, section Timing through the views; review DR-47).
+- The layout is `make final` on the RTL and flow of `d43a0b2`, the last change under `rtl/` or `flow/`, which keeps the
+  outline of release 1.2 because the new RTL derives one 0.432 um width step less (specification, section Floorplan). `signoff
+  run signoff/tic.toml --record` on it gives `SIGNOFF PASS` (30 checks, `4f39017`) and `--release` on the same commit gives `SIGNOFF
+  PASS` (31 checks, the record among them). Every project check passes, and `make handoff` passes (10 files, mean arrival
+  241.9 ps at SS).
+- Release 1.3's metal-only ECO (`eco/alarm_mask/`, `signoff/tic_alarm_mask.toml`, `scripts/eco_held_shapes.py`,
+  `scripts/eco_held_route.tcl`, `scripts/eco_corner_check.py`, `scripts/eco_splice_wiring.tcl` and `scripts/route_diff.py`) is
+  not part of this layout, the build or CI. It stays in the tree as the record of release 1.3 and runs with `make signoff` at
+  commit `e758159`.
+
+| Target | Specification | 1.3 ECO revision | 1.4 | Commit and run |
+| --- | --- | --- | --- | --- |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 32 checks with the release bars | `SIGNOFF PASS`, 31 checks with the release bars | `4f39017` `--record` and `--release` |
+| setup at SS | WNS >= 0 | +54.8 ps (func), +5.437 ns (shift) | +19.7 ps (func), +5.432 ns (shift) | sign-off |
+| hold at FF | >= 0, 8 ps aimed at | +4.7 ps; 2 func and 3 shift endpoints under 8 ps | +7.5 ps; 2 endpoints under 8 ps in each mode (a scan input at 7.5 ps, an FFT line register just under 8 ps) | sign-off; `make hold_classes` |
+| insertion, skew at SS | <= 350 ps, <= 80 ps | 268.1 ps (estimate), 42.6 ps | 272.6 ps (estimate), 54.3 ps | `make clock_tree` |
+| port skew | <= 50 ps | 21.8 ps | 23.7 ps | sign-off |
+| SLVT share | <= 35 % | 20.1 % | 20.1 % | `make check_cells` |
+| static IR drop | <= 2 % a rail | 1.82 % (estimate) | 1.82 % (estimate) | sign-off |
+| power at TT | | 56.0 mW (estimate) | 56.0 mW (estimate) | sign-off |
+| latency, throughput, spectrum | 8 cycles; 4 a cycle; 256 cycles | 8; 4.000; 256 | 8; 4.000; 256 | sign-off bench |
+| coverage, mutants | 90 %; 85 % of 30, 70 % of 20 | as release 1.2 | 98.2 % lines, 98.4 % branches; 27 of 30, 20 of 20 | sign-off |
+| scan chains | 8, balanced by branch | 5 x 748, 3 x 749, pass | 5 x 749, 3 x 750, pass | `make scan_shift` |
+| four-state reset | no unknown output | pass | pass | `make reset_xsim` |
+| views against extracted timing | within 10 ps | within 0.6 ps, `scan_en` not compared | within 0.6 ps, `scan_en` within 0.1 ps | `make compare_views` |
+| abutment | joint met at SS and FF | flat +516.0 / +79.3 ps, views within 1.6 ps | flat +521.5 / +75.6 ps, views within 1.5 ps (4.8 ps on one bit) | `make abutment` |
+| outline, utilization | die within the goal | 108.432 x 151.74 um, 55.1 % | 108.432 x 151.74 um, 55.0 % | sign-off; `make check_cells` |
+| spare pool | about 1.5 %, every unit within about 15 um | 46 used, 690 left | 736 cells, every unit within 12.7 um | `make check_floorplan` |
+
+The 1.4 figures come from the layout of `d43a0b2` and the checks on it, the 1.3 figures from its ECO revision at `d2585ae`.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Release 1.3
 
@@ -17,14 +64,13 @@ changes; interface, Registers).
 
 - The base is the RTL of `2340ae6` with the flow of `feb21f0`, the frozen design of the ECO: `signoff run signoff/tic.toml
   --record` (`dc4f99e`) and `--release` (checkout `057c517`) give `SIGNOFF PASS` (29 and 30 checks) with setup +56.9 ps at
-  SS, hold +5.9 ps at FF, insertion 268.1 ps (estimate), skew 42.6 ps, and every project check passes. Its views are under
-  `views/base/`.
+  SS, hold +5.9 ps at FF, insertion 268.1 ps (estimate), skew 42.6 ps, and every project check passes.
 - The ECO (`eco/alarm_mask/`, stage `make eco_alarm_mask`) uses 46 spares and touches 78 nets. Its patches pass the bench,
   its planted faults and its mutant and coverage bars. It routes the 78 nets on M2 to M5 in a scratch session that holds
   every other net's shapes as obstructions, and writes their wiring back shape for shape (`d2585ae`). `signoff run
   signoff/tic_alarm_mask.toml --record` gives `SIGNOFF PASS` (31 checks): no cell added, removed, resized or moved, 78 nets
   routed again, M6 to M9 and V5 to V8 unchanged, 0 DRC, setup +54.8 ps, hold +4.7 ps, and every project check passes.
-  Its views are committed under `views/` (`tic.lef` unchanged). Earlier routes of the ECO (in the database, every signal
+  Its views were committed under `views/` (`tic.lef` unchanged). Earlier routes of the ECO (in the database, every signal
   net again, and around held special wires, which left 27 corner-spacing places) are recorded in the run record.
 - `signoff run signoff/tic_alarm_mask.toml --release` gives `SIGNOFF PASS` (32 checks, the record among them) with an empty
   `signoff/pending`, as does `--release` on the base, and `make handoff REVISION=alarm_mask` passes (10 files; mean arrival
@@ -53,7 +99,8 @@ The attempts, figures and the before-and-after table are in `runs/release-1.3.rs
 | spare pool | about 1.5 %, every unit within about 15 um | 736 cells (1.5 %), within 12.7 um | 46 used, 690 left | `make check_floorplan` |
 
 Base figures come from the runs of the base at `dc4f99e` and this checkout; ECO figures from `make eco_alarm_mask` and the
-checks at `d2585ae`. Figures that rest on the SRAMs' typical-only views are estimates.
+checks at `d2585ae`. Figures that rest on the SRAMs' typical-only views are estimates. Up to `e758159`, `views/base/` holds
+the base's views and `views/` the ECO revision's.
 
 ## Release 1.2
 
@@ -104,25 +151,20 @@ SRAM clock pin sets) are estimates.
 
 ## State
 
-Release 1.3 is signed off (both configurations with `--release`, hand-off of the ECO revision), and `make signoff` from a
-clean checkout of `e758159` ended with both sign-offs and every project check passed (`runs/release-1.3.rst`, section Clean
-checkout).
-
-Closed for release 1.2: the specification, the reference model, the RTL at full size with its 1.1 recovery and the 1.2 tap count, the testbench
-with mutants answered,
-the constraints for `func` and `shift`, the flow to GDS with its post-route ECO, the whole sign-off, the project's scan shift,
-four-state reset, clock tree, cell share, hold class, floorplan, views and abutment checks, the breakdown by unit, and the
-hand-off set (`make handoff`, described in [doc/integration.rst](doc/integration.rst)). `signoff/pending` is empty.
+Release 1.4 passes its sign-off: `signoff run signoff/tic.toml` gives `SIGNOFF PASS` with `--record` and `--release`
+(`4f39017`), every project check passes on its layout, and `make handoff` passes. `signoff/pending` is empty. `make signoff`
+from a clean checkout of `4f39017` was started and had not ended when this was written. Release 1.3 is signed off, and `make signoff` from a clean checkout of `e758159`
+ended with both of its sign-offs and every project check passed (`runs/release-1.3.rst`, section Clean checkout).
 
 Open, and not in `signoff/pending` because no target is missed:
-- one SRAM write data pin (`u_power/u_bank0`, `wd_in[33]`) ends at +7.3 ps of hold at FF against the 8 ps that the ECO aims
-  at (`runs/worst-paths-1.2.rst`);
-- the worst setup path (+17.5 ps at SS) runs from `dac_alarm[2]` through two hold buffers that the port's minimum input delay
-  of 0 calls for;
+- two endpoints in each mode end under the 8 ps of hold that the flow's ECO aims at: a scan input in the FFT's stage 2 at
+  +7.5 ps and a line register of stage 5 just under 8 ps (`make hold_classes`);
+- setup at SS is +19.7 ps, on the adder of `tic_update` (`runs/worst-paths-1.4.rst`);
 - three mutants survive, for the reasons in `runs/mutants.rst`;
+- the equivalence check compares the layout with the RTL at `scan_en` = 0 only, as sign-off does;
 - release 1.0's views state output pin capacitances of up to 1.35 fF (`dac_data[0]`), which a timer adds to loads that their
-  tables already count, so they read clock-to-output a few ps late; release 1.0 is left as signed off, and the views of 1.1
-  and 1.2 state none (`runs/release-1.1.rst`);
+  tables already count, so they read clock-to-output a few ps late; release 1.0 is left as signed off, and the later views
+  state none (`runs/release-1.1.rst`);
 - the views are read correctly by OpenSTA, which keeps the late and early clock-to-output arcs apart by `sdf_cond`, and were
   not tried with another timer (`runs/views.rst`).
 
@@ -205,9 +247,11 @@ hours, gave `SIGNOFF PASS` with the recorded figures and the committed views mat
 
 ## RTL freeze
 
-The RTL of release 1.2 is frozen as of commit `2340ae6`, the last change under `rtl/`; its reason is the count record
-`runs/tap-count-1.2.rst`, named in that commit. Release 1.1's RTL was frozen at `1f2b0e0` and release 1.0's at `0cbf8c6`. A
-later change to the RTL needs a reason from a report, a review or a failing test, named in its commit.
+The RTL of release 1.4 is frozen as of commit `873a979`, the last change under `rtl/`. Its reasons are the two faults that
+tests `run_update_write` and `run_memory_reads` show on the release 1.3 RTL (`runs/release-1.4.rst`), named in commits `cdccec8`
+and `873a979`. Release 1.2's RTL was frozen at `2340ae6`, release 1.1's at `1f2b0e0` and release 1.0's at `0cbf8c6`; release
+1.3 changed it only by the patch of its metal-only ECO. A later change to the RTL needs a reason from a report, a review or a
+failing test, named in its commit.
 
 ## Tools
 
