@@ -714,7 +714,10 @@ Metal-only changes
 A functional change after the base layers are made follows the requirements' ECO rule. The base is frozen: its RTL and flow
 scripts stay as they are and rebuild its routed database. The change is an RTL and testbench patch in ``eco/NAME/``, which
 ``make eco_sources`` applies to copies under ``build/eco/NAME``, and the ECO is a flow stage on the base's routed database with
-its own sign-off configuration. The procedure is:
+its own sign-off configuration. Release 1.3 made ``ALARM_MASK`` this way, and its stages (``make eco_sources``, ``make
+eco_synth``, ``make eco_alarm_mask``, ``make route_diff``) run at commit ``e758159``. Release 1.4 builds the mask into the RTL,
+so its Makefile holds no ECO stage, and a later metal-only change on its base adds them again for its own ``eco/NAME/``. The
+procedure is:
 
 1. Start from the base's ``6_final.odb`` with the parasitics that its final report extracted in a session of its own. Extracting
    in the ECO's session would rewrite every wire of the database ahead of the edits.
