@@ -162,3 +162,13 @@ abutment``. ``make handoff`` passes with 10 files, the mean register clock arriv
 Setup slack fell from +54.8 to +19.7 ps at SS, against the specification's WNS of at least 0, and hold rose from +4.7 to
 +7.5 ps. The worst path is in ``tic_update``'s adder, whose logic the repairs did not change, so the loss comes from this
 run's placement and routing. It was not studied further.
+
+Clean checkout
+--------------
+
+A clean clone of ``4f39017``, with an empty ``HOME``, an empty build folder and no ``../shared``, ran ``make signoff`` to the
+end in 2 h 18 min (10:15 to 12:34) with no step failed. It rebuilt the layout with the same figures (setup slack 0.019663 ns,
+hold slack 0.007484 ns), gave ``SIGNOFF PASS tic: 30 passed; not applicable: lock, frozen, antenna, levels`` (``record``
+within 2 %), and passed ``compare_views`` (6,216 figures of 3,108 arcs within 10 ps), ``scan_shift``, ``reset_xsim``,
+``clock_tree`` (272.6 ps, 54.3 ps), ``check_cells``, ``hold_classes`` (1,068 hold buffers), ``check_floorplan``, ``abutment``
+and ``make handoff`` (10 files, mean arrival 241.9 ps at SS).

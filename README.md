@@ -28,7 +28,7 @@ unchanged). The run record is `runs/release-1.4.rst`, and what changes for the c
   outline of release 1.2 because the new RTL derives one 0.432 um width step less (specification, section Floorplan). `signoff
   run signoff/tic.toml --record` on it gives `SIGNOFF PASS` (30 checks, `4f39017`) and `--release` on the same commit gives `SIGNOFF
   PASS` (31 checks, the record among them). Every project check passes, and `make handoff` passes (10 files, mean arrival
-  241.9 ps at SS).
+  241.9 ps at SS). `make signoff` from a clean checkout of `4f39017` repeats all of it.
 - Release 1.3's metal-only ECO (`eco/alarm_mask/`, `signoff/tic_alarm_mask.toml`, `scripts/eco_held_shapes.py`,
   `scripts/eco_held_route.tcl`, `scripts/eco_corner_check.py`, `scripts/eco_splice_wiring.tcl` and `scripts/route_diff.py`) is
   not part of this layout, the build or CI. It stays in the tree as the record of release 1.3 and runs with `make signoff` at
@@ -153,7 +153,9 @@ SRAM clock pin sets) are estimates.
 
 Release 1.4 passes its sign-off: `signoff run signoff/tic.toml` gives `SIGNOFF PASS` with `--record` and `--release`
 (`4f39017`), every project check passes on its layout, and `make handoff` passes. `signoff/pending` is empty. `make signoff`
-from a clean checkout of `4f39017` was started and had not ended when this was written. Release 1.3 is signed off, and `make signoff` from a clean checkout of `e758159`
+from a clean checkout of `4f39017` ended in 2 h 18 min with `SIGNOFF PASS` (30 checks), the same setup and hold slack to the
+0.001 ps, every project check passed and the hand-off passed, so release 1.4 is signed off (`runs/release-1.4.rst`, section
+Clean checkout). Release 1.3 is signed off, and `make signoff` from a clean checkout of `e758159`
 ended with both of its sign-offs and every project check passed (`runs/release-1.3.rst`, section Clean checkout).
 
 Open, and not in `signoff/pending` because no target is missed:
