@@ -451,6 +451,8 @@ edge.
    * - ``K``, ``SETTLE``, ``DELTA``, ``SHIFT``, threshold or ``OBS_CENTRE`` written in mid-pair or mid-round
      - the engine works on copies taken at the start of each pair and each classification; the write takes effect at the next
        pair or classification
+   * - ``WINDOW`` written while windows follow one another (adaptation off or paused) and a window's first good frame
+     - the specification, section Power stage and spectrum banks, gives the last edge at which the write sets that window's ``K``
    * - ``LOOP_DELAY`` written
      - takes effect at the next restart, that is the next coefficient change or the next window that the engine starts
    * - alarm and clearing write on one ``ALARM`` bit

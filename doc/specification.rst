@@ -320,10 +320,11 @@ which then hold more full adders than the four products with their constant bits
 Frame timing
 ~~~~~~~~~~~~
 
-The bins of a frame leave in position order, one an advance, during the next frame's advances. The FFT's output register takes
-the first bin at the 13th advance after the one that takes the frame's last sample, and the power stage takes it at the next
-edge. Frame validity travels with the frame to the FFT output, and during a drain the FFT advances once a cycle until the last
-bin of the complete frame has left.
+The bins of a frame leave in position order, one an advance, during the next frame's advances. The advance that takes a sample
+falls at the second edge after the one that samples it at the west port. During a drain the FFT advances once an edge until the
+last bin of the complete frame has left, from the second edge after the one that samples the sample that breaks the frame. The
+FFT's output register takes the first bin at the 13th advance after the one that takes the frame's last sample, and the power
+stage takes it at the next edge. Frame validity travels with the frame to the FFT output.
 
 Power stage and spectrum banks
 ------------------------------
@@ -338,7 +339,12 @@ active bank alternate cycle by cycle.
 A restart abandons the window in progress, discards the frame being accumulated, and then discards ``SETTLE`` good frames before
 the next window begins. A restart happens at every coefficient change and whenever the update engine starts a window. When
 adaptation is off or paused by an alarm, windows follow one another, and ``K`` and ``SETTLE`` come straight from the ``WINDOW``
-register. ``K`` is taken as the first bin of the window's first good frame is accumulated, and ``SETTLE`` at each restart.
+register, ``SETTLE`` at each restart. A window takes ``K`` from ``WINDOW`` as it stands after the edge that follows the one
+sampling the 13th sample of this chain after the last sample of its first good frame: edge ``s+14`` with continuous observation,
+where ``s`` samples that last sample, and ``s+27`` with one sample every other cycle. A write that takes effect later first acts
+on the next window. If the frame that follows breaks, so that a drain follows (interface, section Observation bus and frames),
+the sample that breaks it counts as a sample of this chain, whatever its chain, and so does each edge after the one that
+samples it.
 Reset is not a restart, so no frame is discarded for settling after reset. With the engine idle, only a write that changes an
 applied coefficient is a restart. While a pair or a classification runs, every packet write to a coefficient abandons it,
 whatever the value. A pair restarted after an abandonment takes fresh working copies, as at the start of any pair.
@@ -396,9 +402,9 @@ The corrected values take effect one coefficient an edge in the coefficient orde
 ``u`` is the update edge of the twelfth pair. The classification window of the next round restarts at edge ``u+18``, one edge
 after the last corrected value, whether or not any value changed, and its loop delay counts from that edge. A packet write to
 a coefficient that takes effect during the correction moves the corrections not yet made, and the restart, two edges later, or
-one edge later for a write at ``u+4`` or at the edge after another such write. A coefficient written before its own correction
-edge is corrected from the written value, and only a write at that edge keeps the packet's value. An alarm or a cleared
-``ADAPT_ENABLE`` during the mean correction takes effect after it, in place of that restart.
+one edge later for a write at ``u+4``. A coefficient written before its own correction edge is corrected from the written
+value, and only a write at that edge keeps the packet's value. An alarm or a cleared ``ADAPT_ENABLE`` during the mean correction
+takes effect after it, in place of that restart.
 
 Alarms
 ~~~~~~
